@@ -11,6 +11,9 @@ ROUTE_CORES := 8
 # database to ROUTE_ITERATIONS, or until no violation is left.
 ROUTE_FIRST_ITERATIONS := 1
 ROUTE_ITERATIONS ?= 64
+# Creating this file cuts the second pass, or the ECO's routing, after its current step.
+ROUTE_STOP_FILE := $(abspath build/flow/route.stop)
+export ROUTE_STOP_FILE
 BUILD := build
 FLOW := $(BUILD)/flow
 STAMPS := $(FLOW)/stamps
@@ -41,8 +44,8 @@ CTS_INPUTS := flow/config.mk flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow
     constraints/func.sdc constraints/shift.sdc
 GRT_INPUTS := flow/config.mk flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl
 ROUTE_FIRST_INPUTS := flow/config.mk flow/route.mk flow/pre_detail_route.tcl
-ROUTE_INPUTS := $(ROUTE_FIRST_INPUTS) flow/route_continue.tcl
-ECO_INPUTS := flow/config.mk flow/route.mk flow/eco.tcl flow/fastroute.tcl constraints/func.sdc
+ROUTE_INPUTS := $(ROUTE_FIRST_INPUTS) flow/route_continue.tcl flow/route_steps.tcl
+ECO_INPUTS := flow/config.mk flow/route.mk flow/eco.tcl flow/route_steps.tcl flow/fastroute.tcl constraints/func.sdc
 FINISH_INPUTS := flow/config.mk flow/route.mk flow/pre_final_report.tcl
 
 .PHONY: platform synth floorplan place cts grt route eco finish views place-image final-image check-floorplan \
@@ -124,15 +127,17 @@ $(FLOW)/route_first.odb: $(FLOW)/grt.odb $(STAMPS)/route_first.sum
 	cp $(RESULTS)/5_2_route.odb $@
 
 $(FLOW)/routed.odb: $(FLOW)/route_first.odb $(STAMPS)/route.sum
+	rm -f $(ROUTE_STOP_FILE)
 	cp $(FLOW)/route_first.odb $(RESULTS)/5_2_route_first.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) DONT_USE_CELLS="$(DONT_USE)" \
 	    RUN_SCRIPT=$(abspath flow/route_continue.tcl) RUN_LOG_NAME_STEM=5_2_route_continue run
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
-# The ECO repairs timing and ports on the routed database and routes the changed nets again.
-# It is not yet part of the chain to the GDS.
+# The ECO gates the scan outputs, repairs timing and slew on the routed database, and routes the
+# changed nets again. It is not yet part of the chain to the GDS.
 $(FLOW)/eco.odb: $(FLOW)/routed.odb $(STAMPS)/eco.sum
+	rm -f $(ROUTE_STOP_FILE)
 	cp $(FLOW)/routed.odb $(RESULTS)/5_route.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) DONT_USE_CELLS="$(DONT_USE)" \
 	    RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
@@ -168,7 +173,7 @@ place-image: $(FLOW)/placed.odb
 
 final-image: $(RESULTS)/6_final.gds
 	klayout -zz -r flow/layout_image.py -rd lefs="$(IMAGE_LEFS)" -rd design=$(RESULTS)/6_final.def -rd image=runs/route.png \
-	    -rd layers="OUTLINE M4.OBS M2 M3 M4 M5 M6 M7"
+	    -rd layers="M4.OBS M5 M6 M7"
 
 check-floorplan: $(FLOW)/placed.odb
 	FLOORPLAN_DB=$(FLOW)/placed.odb openroad -exit -no_init scripts/check_floorplan.tcl

@@ -33,44 +33,57 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# SCAN OUTPUT BUFFERS
-# The chains are stitched after the flow buffers its ports, so each scan output is driven by a
-# flop and its wire. A buffer next to the pin takes the port's load.
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set added 0
+# SCAN OUTPUT GATING
+# Each chain ends on a flop without reset, so scan_out would be unknown after reset and would
+# toggle with the functional logic. An AND with scan_en between the chain's last flop and the
+# port's buffer holds every scan_out low outside shift.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [$block findNet scan_en]
+set gated 0
 foreach bterm [$block getBTerms] {
     if {![string match scan_out* [$bterm getName]]} {
         continue
     }
-    set net [$bterm getNet]
-    set loads 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [[$iterm getInst] getMaster]
-        } else {
-            incr loads
+    set buffer_input ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffer_input [[$iterm getInst] findITerm A]
         }
     }
-    if {$loads == 0 && $driver ne "" && [string match BUF* [$driver getName]]} {
+    if {$buffer_input eq ""} {
+        utl::error FLW 982 "[$bterm getName] has no port buffer"
+    }
+    set chain_end [$buffer_input getNet]
+    set driver ""
+    foreach iterm [$chain_end getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver ne "" && [string match scan_out_gate_* [$driver getName]]} {
         continue
     }
     set index [regsub -all {[^0-9]} [$bterm getName] ""]
-    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
-    set port_net [odb::dbNet_create $block scan_out_net_$index]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    set pin [$bterm getBBox]
-    $buffer setLocation [$pin xMin] [expr {[$pin yMax] + 2000}]
-    $buffer setPlacementStatus PLACED
-    incr added
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+    set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+    $buffer_input disconnect
+    $buffer_input connect $gated_net
+    [$gate findITerm A] connect $chain_end
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated_net
+    lassign [[$buffer_input getInst] getLocation] x y
+    $gate setLocation $x [expr {$y + [$block getDbUnitsPerMicron]}]
+    $gate setPlacementStatus PLACED
+    incr gated
 }
-utl::info FLW 980 "buffered $added scan outputs"
+utl::info FLW 980 "scan outputs gated with scan_en: $gated"
 
 # REPAIRS
+# scan_en is held at 0 by case analysis, which hides the slew of its buffer tree from repair.
+# The tree is repaired with scan_en free, and the case analysis is set again for timing.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -130,11 +143,13 @@ global_route -end_incremental
 # FILL AND ROUTE
 filler_placement $::env(FILL_CELLS)
 global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+source [file join [file dirname [info script]] route_steps.tcl]
+detailed_route -single_step_dr \
+    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log \
     -or_seed $::env(OR_SEED) \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -verbose 1
+route_steps $::env(DETAILED_ROUTE_END_ITERATION)
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"

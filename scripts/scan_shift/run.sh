@@ -4,22 +4,23 @@ set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 HERE=$ROOT/scripts/scan_shift
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-KIT_VERILOG=$FLOW_HOME/platforms/asap7/verilog
-CELLS=$KIT_VERILOG/stdcell
+KIT=$FLOW_HOME/platforms/asap7
 RESULTS=$ROOT/build/flow/results/asap7/dbf/base
-WORK=$ROOT/build/scan_shift
+WORK=${SCAN_SHIFT_WORK:-$ROOT/build/scan_shift}
 
 netlist=
 chains=
 top=dbf
+measure=0
 self_test=0
 while [ $# -gt 0 ]; do
     case $1 in
         --netlist) netlist=$2; shift 2 ;;
         --chains) chains=$2; shift 2 ;;
         --top) top=$2; shift 2 ;;
+        --measure) measure=1; shift ;;
         --self-test) self_test=1; shift ;;
-        *) echo "usage: $0 [--netlist FILE.v|FILE.odb] [--chains FILE] [--top NAME] [--self-test]" >&2; exit 2 ;;
+        *) echo "usage: $0 [--netlist FILE.v|FILE.odb] [--chains FILE | --measure] [--top NAME] [--self-test]" >&2; exit 2 ;;
     esac
 done
 
@@ -29,30 +30,61 @@ cannot_run() {
     exit 1
 }
 
-command -v iverilog >/dev/null || cannot_run "iverilog is not installed"
+for tool in verilator yosys python3; do
+    command -v $tool >/dev/null || cannot_run "$tool is not installed"
+done
 mkdir -p "$WORK"
 
-# CELL AND MACRO MODELS
-# The kit has RVT models only, so LVT models are copies with the suffix changed. Flop and latch
-# outputs get 10 ps so that a clock buffered in zero time never races the data behind it.
+# CELL MODELS
+# Yosys writes behavioural models from the TT Liberty. Its flops update by nonblocking assignment,
+# so a clock buffered in zero time never races the data behind it.
 mkdir -p "$WORK/cells"
-models=("$CELLS/empty.v")
-for model in "$CELLS"/asap7sc7p5t_*_RVT_*.v; do
-    base=$(basename "$model" .v)
-    sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' "$model" > "$WORK/cells/$base.v"
-    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$WORK/cells/$base.v" > "$WORK/cells/${base/RVT/LVT}.v"
-    models+=("$WORK/cells/$base.v" "$WORK/cells/${base/RVT/LVT}.v")
+libraries=()
+for group in AO INVBUF OA SIMPLE SEQ; do
+    for flavour in RVT LVT; do
+        library=$(ls "$KIT"/lib/NLDM/asap7sc7p5t_${group}_${flavour}_TT_nldm_*.lib* 2>/dev/null | head -1)
+        [ -n "$library" ] || cannot_run "no TT Liberty for $group $flavour in $KIT/lib/NLDM"
+        libraries+=("$library")
+    done
 done
-grep -q 'buf #0.01 (QN, int_fwire_IQN);' "$WORK/cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-    || cannot_run "flop outputs not found in the SEQ model"
+printf 'read_liberty -ignore_miss_func %s\n' "${libraries[@]}" > "$WORK/cells/cells.ys"
+echo "write_verilog -noattr $WORK/cells/cells.v" >> "$WORK/cells/cells.ys"
+rm -f "$WORK/cells/cells.v"
+yosys -q -l "$WORK/cells/cells.log" "$WORK/cells/cells.ys" > /dev/null 2>&1 \
+    || cannot_run "yosys could not write the cell models (log in $WORK/cells/cells.log)"
+for cell in SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L BUFx2_ASAP7_75t_R; do
+    grep -q "^module $cell(" "$WORK/cells/cells.v" || cannot_run "no model for $cell in $WORK/cells/cells.v"
+done
+
+# The ICG cells have no function in the Liberty, so Yosys leaves them out. They are written here
+# as the kit's latch_posedge_precontrol gate, where ENA or SE passes a latch while CLK is low.
+gates=$(zcat -f "${libraries[@]}" | sed -nE 's/^\s*cell \((ICG\w+)\).*/\1/p' | sort -u)
+[ -n "$gates" ] || cannot_run "no ICG cells in the SEQ Liberty"
+for gate in $gates; do
+    cat <<EOF
+module $gate (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+  always @(CLK or ENA or SE) if (!CLK) enable <= ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+
+EOF
+done > "$WORK/cells/icg.v"
+models=("$WORK/cells/cells.v" "$WORK/cells/icg.v")
+
+# MACRO MODELS
+# The kit's fakeram ORs a write into the old word, so the write is made plain.
 for macro in fakeram_256x128 fakeram_256x64; do
     sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
         -e '/^\s*specify/,/^\s*endspecify/d' \
-        "$KIT_VERILOG/$macro.v" > "$WORK/cells/$macro.v" || cannot_run "cannot read $KIT_VERILOG/$macro.v"
+        "$KIT/verilog/$macro.v" > "$WORK/cells/$macro.v" || cannot_run "cannot read $KIT/verilog/$macro.v"
     models+=("$WORK/cells/$macro.v")
 done
 
-# shift NAME NETLIST TOP CHAINS: returns 0 on a pass, 1 on a failed chain, 2 when the run is broken
+# shift_chains NAME NETLIST TOP CHAINS: CHAINS is a chain list, "trace" or "measure". Returns 0 on
+# a pass, 1 on a failed chain, 2 when the run is broken.
 shift_chains() {
     local name=$1 file=$2 module=$3 list=$4
     local run=$WORK/$name
@@ -67,9 +99,31 @@ shift_chains() {
     fi
     local count=$((width + 1))
 
-    # Lengths come from the chain list when there is one, else the bench measures them.
+    # TRACED LENGTHS
+    if [ "$list" = trace ]; then
+        list=$run/traced_chains.txt
+        rm -f "$list"
+        echo "scan_shift: $file, tracing the chains from scan_out back to scan_in"
+        python3 "$HERE/trace_chains.py" "$file" --top "$module" --models "${models[@]}" --output "$list" \
+            > "$run/trace.log" 2>&1
+        local traced=$? faults
+        cat "$run/trace.log"
+        faults=$(grep -c '^FAIL chain' "$run/trace.log")
+        if [ $traced -eq 1 ] && [ "$faults" -gt 0 ]; then
+            echo "scan_shift: the trace of $file found broken chains, so nothing is simulated"
+            echo "0 passed, $faults failed"
+            return 1
+        fi
+        if [ $traced -ne 0 ] || [ ! -s "$list" ]; then
+            echo "scan_shift: the chains of $file could not be traced (log in $run/trace.log)"
+            echo "0 passed, 1 failed"
+            return 2
+        fi
+    fi
+
+    # Lengths come from the chain list unless the bench is told to measure them.
     local plusargs=() longest
-    if [ -n "$list" ]; then
+    if [ "$list" != measure ]; then
         if ! awk -v count="$count" '
                 $1 != "chain" || NF != 3 || $2 !~ /^[0-9]+$/ || $3 !~ /^[0-9]+$/ { bad = 1 }
                 $1 == "chain" { seen[$2]++ }
@@ -83,24 +137,28 @@ shift_chains() {
         echo "scan_shift: $file, $count chains, lengths from $list"
     else
         longest=$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_' "$file")
-        echo "scan_shift: $file, $count chains, no chain list, so lengths are measured"
+        echo "scan_shift: $file, $count chains, lengths are measured"
     fi
     local cycles=$((longest + 96))
 
-    if ! iverilog -g2012 -s scan_shift_tb -DTOP="$module" -DCHAINS="$count" -DCYCLES="$cycles" -o "$run/sim.vvp" \
-            "$HERE/scan_shift_tb.sv" "$file" "${models[@]}" > "$run/compile.log" 2>&1; then
-        grep -v 'sorry: ifnone with an edge-sensitive path' "$run/compile.log" | head -40
+    # SIMULATION
+    local began=$SECONDS
+    rm -rf "$run/obj" "$run/sim.log"
+    verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --top-module scan_shift_tb -DTOP="$module" -DCHAINS="$count" -DCYCLES="$cycles" \
+        -Mdir "$run/obj" -o sim "$HERE/scan_shift_tb.sv" "$file" "${models[@]}" > "$run/compile.log" 2>&1
+    if [ $? -ne 0 ] || [ ! -x "$run/obj/sim" ]; then
+        grep -E '^%Error|error:' "$run/compile.log" | head -40
         echo "scan_shift: $name does not compile (log in $run/compile.log)"
         echo "0 passed, 1 failed"
         return 2
     fi
-    vvp -n "$run/sim.vvp" "${plusargs[@]}" > "$run/sim.log" 2>&1
-    # The kit's fakeram warns at every access with an unknown write enable or address, so these
-    # warnings are counted rather than printed.
-    local warnings
-    warnings=$(grep -c '^warning: ce_in=' "$run/sim.log")
-    [ "$warnings" -eq 0 ] || echo "scan_shift: $warnings fakeram warnings about unknown inputs left out"
-    grep -v '\$finish called\|^warning: ce_in=' "$run/sim.log"
+    echo "scan_shift: $name compiled in $((SECONDS - began)) s"
+
+    began=$SECONDS
+    "$run/obj/sim" "${plusargs[@]}" > "$run/sim.log" 2>&1
+    echo "scan_shift: $name simulated in $((SECONDS - began)) s"
+    grep -vE '^- |\$finish' "$run/sim.log"
     local summary
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$run/sim.log" | tail -1)
     if [ -z "$summary" ]; then
@@ -113,6 +171,7 @@ shift_chains() {
 
 # SELF-TEST
 # The hand-written two-chain netlist must pass, and fail once a link is cut or a length is wrong.
+# The trace must give the listed lengths, and stop at the cut link and at a chain turned into a loop.
 if [ $self_test -eq 1 ]; then
     test_netlist=$ROOT/tests/checks/scan_chains.v
     test_list=$ROOT/tests/checks/scan_chains.txt
@@ -120,16 +179,34 @@ if [ $self_test -eq 1 ]; then
     cut=$WORK/self_test/scan_chains_cut.v
     sed 's/\.SI(b1_hold)/.SI(1'"'"'b0)/' "$test_netlist" > "$cut"
     cmp -s "$test_netlist" "$cut" && cannot_run "self-test: the link into b_2 was not found"
+    loop=$WORK/self_test/scan_chains_loop.v
+    sed 's/\.SI(scan_in\[1\])/.SI(b3_qn)/' "$test_netlist" > "$loop"
+    cmp -s "$test_netlist" "$loop" && cannot_run "self-test: the link into b_0 was not found"
     wrong=$WORK/self_test/scan_chains_wrong.txt
     sed 's/^chain 0 3$/chain 0 5/' "$test_list" > "$wrong"
     cmp -s "$test_list" "$wrong" && cannot_run "self-test: chain 0 is not listed as 3 flops"
 
     problems=0
     shift_chains good "$test_netlist" scan_test "$test_list" || { echo "self-test: the good netlist fails"; problems=1; }
-    shift_chains measured "$test_netlist" scan_test "" || { echo "self-test: measuring fails"; problems=1; }
+    shift_chains measured "$test_netlist" scan_test measure || { echo "self-test: measuring fails"; problems=1; }
+    shift_chains traced "$test_netlist" scan_test trace || { echo "self-test: tracing fails"; problems=1; }
+    if ! cmp -s "$test_list" "$WORK/traced/traced_chains.txt"; then
+        echo "self-test: the traced lengths differ from $test_list"
+        problems=1
+    fi
     shift_chains cut "$cut" scan_test "$test_list"
     if [ $? -ne 1 ] || ! grep -q '^FAIL chain 1' "$WORK/cut/sim.log"; then
         echo "self-test: the cut chain 1 was not found"
+        problems=1
+    fi
+    shift_chains cut_traced "$cut" scan_test trace
+    if [ $? -ne 1 ] || ! grep -q '^FAIL chain 1: SI of b_2 is tied' "$WORK/cut_traced/trace.log"; then
+        echo "self-test: the trace did not stop at the cut link into b_2"
+        problems=1
+    fi
+    shift_chains loop_traced "$loop" scan_test trace
+    if [ $? -ne 1 ] || ! grep -q '^FAIL chain 1: loop' "$WORK/loop_traced/trace.log"; then
+        echo "self-test: the trace did not find the loop in chain 1"
         problems=1
     fi
     shift_chains wrong "$test_netlist" scan_test "$wrong"
@@ -141,7 +218,7 @@ if [ $self_test -eq 1 ]; then
         echo "scan_shift self-test failed"
         exit 1
     fi
-    echo "scan_shift self-test passed: the cut chain and the wrong length fail"
+    echo "scan_shift self-test passed: the cut chain, the loop and the wrong length fail"
     exit 0
 fi
 
@@ -153,8 +230,12 @@ if [ -z "$netlist" ]; then
     [ -n "$netlist" ] || cannot_run "no stitched netlist (6_final.v or build/flow/placed.odb)"
 fi
 [ -f "$netlist" ] || cannot_run "no netlist $netlist"
-if [ -z "$chains" ] && [ -f "$ROOT/build/flow/scan_chains.txt" ]; then
+if [ $measure -eq 1 ]; then
+    chains=measure
+elif [ -z "$chains" ] && [ -f "$ROOT/build/flow/scan_chains.txt" ]; then
     chains=$ROOT/build/flow/scan_chains.txt
+elif [ -z "$chains" ]; then
+    chains=trace
 fi
 
 if [[ $netlist == *.odb ]]; then
