@@ -13,3 +13,5 @@ r11,3a31d94,detailed route (two iterations),,,,0,13409,,"router stopped after it
 r12,9ef8f8b (layout of r11),whole sign-off,-7.0,-7.0,-11.6,,11518,26626,"SIGNOFF FAIL: rtl, routing, ir, drc, lvs, slack, clocks, electrical; 20 checks passed; IR drop 15.3%; power 62.0 mW; 730 deck markers; 484 shorts"
 r13,b801af2,detailed route (second pass; stopped),,,,,11470,,"trunk widened to 0.12/0.16 um and rerouted; first incremental sweep 37 min, 47.7 GB plus 20 GB swap; Rect Only 443 on M5 and 490 on M6; stopped in the second sweep, no database"
 r14,973fb84,global route,0.0,0.0,-4.7,0,,26392,"full rerun: named pass registers, scan output buffers, channel M6 pairs, trunk at own width; 127328 cells; no overflow, 28.9% used; 857 hold buffers; static drop estimate 24.7 mV at activity 0.2 against 396 mV in r11"
+r15,973fb84 (router steps as in 686689c),detailed route and finish,0.0,0.0,-11.4,0,0,26392,"first complete route: 11754 markers after the first pass, 364 after one repair step, 0 after three (3 h 9 min, 49 GB peak resident plus swap); 1.55 m of wire; flow report hold -11.4 ps func and -4.1 ps shift at extracted parasitics"
+r16,686689c (layout of r15),whole sign-off,0.7,0.0,-6.9,,0,26392,"SIGNOFF FAIL on stale pending rows only for rtl, routing, drc and lvs, which pass; hold -6.9 ps at FF on 25 endpoints, 181 slew misses at SS, 50 clock pins over 60 ps, IR drop 5.9% and 6.1%; power 62.1 mW"

@@ -16,40 +16,42 @@ The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 
 ## Status
 
-The design is **not signed off**. The whole sign-off has run once, in both
-modes at every corner, on the GDS of a first detailed-routing pass that
-stopped after two router iterations with 13,409 violations (runs R11 and R12):
-20 checks pass, and rtl, routing, ir, drc, lvs, slack, clocks and electrical
-fail, each listed in [signoff/pending](signoff/pending) with its figure. The
-flat block needs about 47 GB of memory resident plus swap in the router.
+The design is **not signed off**. The block is routed to GDS with no router
+violation (run R15), and the whole sign-off has run on it in both modes at
+every corner (run R16): routing, drc, lvs and the RTL comparison now pass,
+as do 20 other checks. Four misses are open, each listed in
+[signoff/pending](signoff/pending) with its figure: hold at FF (-6.9 ps on 25
+endpoints), slew at SS (181 pins), clock-pin slew at TT (50 pins over 60 ps)
+and static IR drop (5.9% and 6.1% against 3%). The routed-database ECO stage
+that repairs hold and slew and gates `scan_out` is written and has run only up
+to its routing step. There is one level, so the flat timing of `dbf` is the
+level's own timing.
 
-The fixes those reports called for (named pass registers in the RTL, scan
-output buffers, supply straps in the macro channels, a clock trunk that the
-kit's rules allow) are in the flow, and a full rerun has reached global route
-with no overflow, setup met and hold within 4.7 ps (run R14). Detailed routing
-and sign-off of that rerun have not been run. There is one level, so the flat
-timing of `dbf` is the level's own timing.
-
-Each figure names its run. Runs R08 to R12 use the RTL of commit 3edda0f, run
-R14 that of commit 02eafd8 with the flow of commit 973fb84. Bench figures are
-from `signoff run --only lock,design,bench,coverage,mutants` on the current RTL.
+Each figure names its run. Runs R14 and R15 use the RTL of commit 02eafd8
+with the flow of commit 973fb84 (R15's second routing pass ran the step
+schedule that commit 686689c keeps in `flow/route_steps.tcl`), and R16 is the
+sign-off of R15's GDS from the work tree of commit 686689c. Bench figures are
+from R16's `bench`, `coverage` and `mutants` checks.
 
 | target | required | measured | source |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, func | 1.176 ns, setup slack >= 0 | met at global route (estimated parasitics, propagated clock) | R14 |
-| hold at FF, func and shift | slack >= 0 | -4.7 ps in `func` (16.7 ps in all), met in `shift`, at global route | R14 |
-| input throughput, back-to-back stripes | `luma_per_cycle` >= 2.0 | 2.0000 | bench `test=workload` |
-| longest line pass | <= 128 cycles (113 in the specification) | 113 | bench `test=workload` |
-| function against the model | all bench runs pass | 12 of 12 | bench |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` |
-| size | about 50,000 cells | 127,328 cells after synthesis, 141,651 at global route | R14 |
-| outline | aspect 1 to 1.4, long side west, 53% start | die 259.20 x 274.32 um, core 254.88 x 270.00 um, 51.4% placed | R14 |
-| no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none), 94.7% RVT in the GDS | R11 |
-| static IR drop | <= 3% per rail | 15.3% (107 mV) on VDD and on VSS, in the channels between macro columns; after the channel straps an estimate at more than twice the workload's power gives 3.5% | R12, R14 |
-| power on the workload | recorded | 62.0 mW at TT, 31.9 mW of it in the macros | R12 |
-| setup and hold after routing | slack >= 0 | setup -7.0 ps (1 endpoint), hold -11.6 ps at FF (74 endpoints), on the first routing pass | R12 |
-| sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: rtl, routing, ir, drc, lvs, slack, clocks, electrical | R12 |
+| core clock at SS 0.63 V 100 C, func | 1.176 ns, setup slack >= 0 | +0.7 ps after routing, at sign-off's extraction | R16 |
+| hold at FF, func and shift | slack >= 0 | -6.9 ps on 25 of 81,724 endpoints (luma bank write data into the macro) | R16 |
+| input throughput, back-to-back stripes | `luma_per_cycle` >= 2.0 | 2.0000 | R16 `bench` (`test=workload`) |
+| longest line pass | <= 128 cycles (113 in the specification) | 113 | R16 `bench` (`test=workload`) |
+| function against the model | all bench runs pass | 12 of 12 | R16 `bench` |
+| coverage | 90% of lines and branches | 100% and 100% | R16 `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | R16 `mutants` |
+| size | about 50,000 cells | 127,320 cells after synthesis, 141,654 placed | R16 |
+| outline | aspect 1 to 1.4, long side west, 53% start | die 259.20 x 274.32 um, core 254.88 x 270.00 um, 54.1% final | R16 |
+| no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none), 94.5% RVT in the GDS | R16 own checks |
+| routing, DRC, LVS | clean | 0 router violations, 0 deck rules over the stock blocks, 0 shorts and 0 opens | R16 |
+| clock-pin slew at TT | <= 60 ps | 50 of 40,003 pins over, worst 122.0 ps | R16 |
+| slew at every corner | Liberty's and the SDC's limits | 181 pins over 320 ps at SS, worst 374 ps; met at TT and FF | R16 |
+| static IR drop | <= 3% per rail | 5.9% on VDD, 6.1% on VSS, at the luma bank macros | R16 |
+| power on the workload | recorded | 62.1 mW at TT, with the macros' power from the specification | R16 |
+| scan chains on the final netlist | every chain shifts | 8 of 8 chains of 5,000 or 5,001 flops | R16 own checks |
+| sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, ir, clocks open | R16 |
 
 ## RTL freeze
 
@@ -75,8 +77,17 @@ Closed:
 - SBY proofs of the stream handshakes, the bank controller and the row loaders
   at `RADIUS` 6 and 9, and of the pass sequencer for every stream at both radii
   but one (below).
-- A whole sign-off run in both modes at every corner on a routed GDS (run R12),
-  with `runs/signoff.csv` written by `--record`.
+- Detailed routing to zero router violations, fill and a GDS with the fakeram
+  macros as black boxes (run R15, [runs/route.png](runs/route.png)). The
+  router runs in two passes with a database between them, the second step by
+  step. It needs about 49 GB resident plus 20 GB of swap and 3 h 9 min on
+  this flat block.
+- Whole sign-off runs in both modes at every corner, on the first routing pass
+  (run R12) and on the complete route (run R16), with `runs/signoff.csv`
+  written by `--record`. In R16 routing, drc, lvs and the RTL comparison pass.
+- On R16's database the scan shift simulation passes all eight chains in
+  Verilator, the Vt-mix report passes on the synthesized netlist, the final
+  database and the GDS, and the floorplan and scan check passes.
 - The floorplan and scan check runs on routed databases too, and fails on a
   lowered top layer, a moved macro and an M6 strap over a macro.
 - Constraints for `func` and `shift`, platform set-up without SLVT, synthesis,
@@ -95,30 +106,24 @@ Open (each is listed in [signoff/pending](signoff/pending) where a check sees it
   stimulus variants.
 - CI takes about 25 to 30 minutes against the 20-minute aim (rehearsals on a
   fresh clone).
-- Detailed routing has not completed. A first pass stopped after two router
-  iterations (78 minutes) left 13,409 violations, and the router needs about
-  60 GB of memory (resident and swap) on this flat block (run R11). A second
-  level, such as the line store as a hardened partition, or a smaller design,
-  would bring each routing run within a 47 GB machine. The router runs in two
-  passes with a database between them. The second pass now runs the router
-  step by step (one sweep of the die, then repair steps only); in that form it
-  has not been run. Its earlier form, which also widened the clock trunk, was
-  stopped after one sweep (run R13).
+- Hold at FF misses by 6.9 ps on 25 endpoints, from the luma bank write-data
+  registers into the macro (R16). 181 pins miss the slew limit at SS, and the
+  four-state run finds every `scan_out` unknown after reset, since the chains
+  end on flip-flops without reset. The ECO stage (`make eco`) repairs hold and
+  slew and gates `scan_out` with `scan_en`. A preview on R15's database
+  inserted 405 hold buffers and 88 slew buffers and changed 1,009 nets; its
+  routing, and a GDS from it, have not run, so it is not yet part of the chain
+  to the GDS.
+- 50 clock pins exceed the 60 ps slew limit at TT (worst 122.0 ps), and the
+  static drop is 5.9% on VDD and 6.1% on VSS at the luma bank macros (R16).
+  The ECO stage addresses neither, and their causes have not been analysed.
 - The plan's double-width clock trunk cannot be drawn in this kit (runs R12 and
   R13); the trunk has double spacing at the layers' own width.
-- The whole sign-off of the first routing pass (run R12) failed rtl, routing,
-  ir, drc, lvs, slack, clocks and electrical. The routing, lvs and most drc
-  markers come from the unfinished route. The IR drop, the rtl check's naming
-  shift and the missing scan output buffers have fixes in run R14, which
-  sign-off has not judged yet. The routed-database ECO stage (`make eco`) for
-  the last timing misses is written and has not run.
-- The GDS of that pass ([runs/route.png](runs/route.png)) passed the Vt-mix
-  report (94.7% RVT, no SLVT) and the floorplan and scan check. On its final
-  netlist the four-state run found every `scan_out` unknown after reset (the
-  chains end on flip-flops without reset; `in_ready` and `out_valid` are known
-  and low), and the scan shift simulation did not finish within 50 minutes in
-  Icarus. Both are listed. The hand-off views have not been written, and
-  `make signoff` has not run end to end, so its time is not recorded.
+- The hand-off views (`make views`) have not been written. `make signoff` has
+  not run end to end in one invocation. The sum of its stages' measured times
+  is about 6 h 10 min: synthesis to global route 76 min (R14), routing 189 min
+  and finish 18 min (R15), sign-off 77 min and own checks 8 min (R16), the
+  views aside.
 
 ## Building and testing
 
