@@ -60,8 +60,17 @@ and 1.07 mW leakage, with the macros' power from the specification. Port-registe
 most 37 ps against 58.8 ps at every corner.
 
 The worst drop moved from the channels between the macro columns (R12) onto the macros
-themselves, at (174.5, 44.1) and (174.5, 230.1) um. The path from the macros' supply pins into
-the grid has not yet been analysed.
+themselves, at (174.5, 44.1) and (174.5, 230.1) um. A query of the final database over luma
+bank 0 (166.2 to 182.9 um by 2.2 to 86.2 um) shows why. Each rail's 109 or 110 M4 pin shapes
+reach three M5 straps through 327 or 330 cuts, but those straps reach M7 through only three
+M5-M6 and three M6-M7 cut arrays, since the floorplan keeps M6 off the macro wall. The macro's
+current runs along M5 to those few joints.
+
+The clock-pin slew misses were traced in OpenROAD on the same database and TT parasitics. 43
+of the 50 pins hang on six BUFx8 leaf buffers of the chroma loader's row-5 gated clocks, each
+with 8 or 9 sinks, 4 on a leaf of the gather's descriptor clock, 2 on leaves of the unpacker's
+head clock, and the worst (122.0 ps) on a BUFx12 leaf of the register tree with 9 sinks. So the leaves are small, and their wires have
+not been measured yet.
 
 Own checks on the same database
 -------------------------------

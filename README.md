@@ -116,7 +116,10 @@ Open (each is listed in [signoff/pending](signoff/pending) where a check sees it
   to the GDS.
 - 50 clock pins exceed the 60 ps slew limit at TT (worst 122.0 ps), and the
   static drop is 5.9% on VDD and 6.1% on VSS at the luma bank macros (R16).
-  The ECO stage addresses neither, and their causes have not been analysed.
+  The ECO stage addresses neither. Most clock-pin misses sit on six small leaf
+  buffers of the chroma loader's row-5 gated clocks. Over each macro the M5
+  straps reach M7 through only three cut arrays, since the floorplan keeps
+  M6 off the macro wall. Neither fix has been made.
 - The plan's double-width clock trunk cannot be drawn in this kit (runs R12 and
   R13); the trunk has double spacing at the layers' own width.
 - The hand-off views (`make views`) have not been written. `make signoff` has
