@@ -88,6 +88,11 @@ Closed:
 - On R16's database the scan shift simulation passes all eight chains in
   Verilator, the Vt-mix report passes on the synthesized netlist, the final
   database and the GDS, and the floorplan and scan check passes.
+- Hand-off views of R15's layout (`make views`, one session per corner and
+  mode): GDS, abstract LEF, netlist, SPEF, Liberty timing models at the slow
+  and fast corners in `func` (clock to `out_valid` 757 ps slow, 415 ps fast)
+  and the written SDC of each session. They are not yet judged by a chip-level
+  run.
 - The floorplan and scan check runs on routed databases too, and fails on a
   lowered top layer, a moved macro and an M6 strap over a macro.
 - Constraints for `func` and `shift`, platform set-up without SLVT, synthesis,
@@ -122,11 +127,10 @@ Open (each is listed in [signoff/pending](signoff/pending) where a check sees it
   M6 off the macro wall. Neither fix has been made.
 - The plan's double-width clock trunk cannot be drawn in this kit (runs R12 and
   R13); the trunk has double spacing at the layers' own width.
-- The hand-off views (`make views`) have not been written. `make signoff` has
-  not run end to end in one invocation. The sum of its stages' measured times
-  is about 6 h 10 min: synthesis to global route 76 min (R14), routing 189 min
-  and finish 18 min (R15), sign-off 77 min and own checks 8 min (R16), the
-  views aside.
+- `make signoff` has not run end to end in one invocation. The sum of its
+  stages' measured times is about 6 h 15 min: synthesis to global route
+  76 min (R14), routing 189 min and finish 18 min (R15), hand-off views 4 min,
+  sign-off 77 min and own checks 8 min (R16).
 
 ## Building and testing
 
