@@ -109,7 +109,7 @@ Open (each is listed in [signoff/pending](signoff/pending) where a check sees it
 - Mutants are caught above the bar (27 of 30). The three survivors change
   nothing that a test of the ports can see, or were not reached by ten
   stimulus variants.
-- CI takes about 25 to 30 minutes against the 20-minute aim (rehearsals on a
+- CI takes about 28 to 32 minutes against the 20-minute aim (rehearsals on a
   fresh clone).
 - Hold at FF misses by 6.9 ps on 25 endpoints, from the luma bank write-data
   registers into the macro (R16). 181 pins miss the slew limit at SS, and the
