@@ -732,6 +732,16 @@ loaders hold about 20,200 flip-flops at ``RADIUS`` 6, 16,320 of them in the
 word rings (see Row loaders). The outline follows the synthesized size (see
 Floorplan).
 
+The planned size is therefore 128,000 cells, corrected from the first synthesis
+of the frozen RTL: 127,320 cells with 40,003 flip-flops after the later
+synthesis runs (R14 onwards), 141,651 logic cells once placed, repaired and
+routed (R15). The statement of work's figure of about 50,000 standard cells was
+an estimate that this microarchitecture does not reach: ``RADIUS`` moves only
+the luma full-scale window, and the row queues of the loaders and the sample
+windows of the gather hold the same pixels twice. Merging the row queues into
+the windows is area recovery for a later release, not for this one. The die
+area is held to the frozen outline, at most 71,104 um2.
+
 RTL freeze
 ----------
 

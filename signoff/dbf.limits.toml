@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 128000
 
 [limits]
 ir_drop_pct = 3
@@ -55,3 +55,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_luma_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 71104
