@@ -42,13 +42,13 @@ PLACE_INPUTS := flow/config.mk flow/place.mk flow/pre_global_place.tcl flow/scan
 CTS_INPUTS := flow/config.mk flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/scan_ports.tcl \
     flow/shift_hold.tcl flow/report_stage.tcl \
     constraints/func.sdc constraints/shift.sdc
-GRT_INPUTS := flow/config.mk flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl
+GRT_INPUTS := flow/config.mk flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
 ROUTE_FIRST_INPUTS := flow/config.mk flow/route.mk flow/pre_detail_route.tcl
 ROUTE_INPUTS := $(ROUTE_FIRST_INPUTS) flow/route_continue.tcl flow/route_steps.tcl
 ECO_INPUTS := flow/config.mk flow/route.mk flow/eco.tcl flow/route_steps.tcl flow/fastroute.tcl constraints/func.sdc
 FINISH_INPUTS := flow/config.mk flow/route.mk flow/pre_final_report.tcl
 
-.PHONY: platform synth floorplan place cts grt route eco finish views place-image final-image check-floorplan \
+.PHONY: platform synth floorplan place cts grt grt-screens route eco finish views place-image final-image check-floorplan \
     test-check-floorplan test-check-floorplan-routed test-platform early FORCE
 
 platform: $(PLATFORM_DIR)/.done
@@ -120,7 +120,21 @@ $(FLOW)/grt.odb: $(FLOW)/cts.odb $(STAMPS)/grt.sum
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
 	$(call stage_report,5_1_grt,func,5_1_grt.odb,global_routing)
 	$(call stage_report,5_1_grt,shift,5_1_grt.odb,global_routing)
+	$(MAKE) --no-print-directory grt-screens
 	cp $(RESULTS)/5_1_grt.odb $@
+
+# Screens before detailed routing: clock-pin slew at TT from the global route's parasitics, and
+# the static drop with the specification's macro power. Their verdicts are in the stage's
+# screens.txt, and a failed screen does not stop the flow.
+grt-screens:
+	@mkdir -p $(FLOW)/reports
+	-CLOCK_DB=$(RESULTS)/5_1_grt.odb CLOCK_SPEF=$(firstword $(wildcard $(RESULTS)/5_1_grt*.spef) missing.spef) \
+	    CLOCK_REPORT=$(FLOW)/reports/clock_leaves_grt.txt openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_leaves.tcl \
+	    > $(FLOW)/clock_leaves_grt.log 2>&1; echo "clock_leaves $$?" > $(FLOW)/reports/screens.txt
+	-IR_DB=$(RESULTS)/5_1_grt.odb IR_OUT=$(FLOW)/reports/ir_grt openroad -exit -no_init -threads $(NUM_CORES) \
+	    scripts/ir_estimate.tcl > $(FLOW)/ir_estimate_grt.log 2>&1; echo "ir_estimate $$?" >> $(FLOW)/reports/screens.txt
+	@grep -h "^clock_leaves:\|^ir_estimate:" $(FLOW)/reports/clock_leaves_grt.txt $(FLOW)/ir_estimate_grt.log || true
+	@cat $(FLOW)/reports/screens.txt
 
 $(FLOW)/route_first.odb: $(FLOW)/grt.odb $(STAMPS)/route_first.sum
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_FIRST_ITERATIONS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route
@@ -134,8 +148,9 @@ $(FLOW)/routed.odb: $(FLOW)/route_first.odb $(STAMPS)/route.sum
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
-# The ECO gates the scan outputs, repairs timing and slew on the routed database, and routes the
-# changed nets again. It is not yet part of the chain to the GDS.
+# The ECO repairs timing and slew on the routed database from its own extraction, routes the
+# changed nets again and writes its record (eco.rpt: slack at both corners before and after,
+# cells added and resized, nets routed again). The GDS is made from its database.
 $(FLOW)/eco.odb: $(FLOW)/routed.odb $(STAMPS)/eco.sum
 	rm -f $(ROUTE_STOP_FILE)
 	cp $(FLOW)/routed.odb $(RESULTS)/5_route.odb
@@ -143,8 +158,8 @@ $(FLOW)/eco.odb: $(FLOW)/routed.odb $(STAMPS)/eco.sum
 	    RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
 	cp $(RESULTS)/5_4_eco.odb $@
 
-$(RESULTS)/6_final.gds: $(FLOW)/routed.odb $(STAMPS)/finish.sum
-	cp $(FLOW)/routed.odb $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.gds: $(FLOW)/eco.odb $(STAMPS)/finish.sum
+	cp $(FLOW)/eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 	$(call stage_report,6_final,func,6_final.odb,extracted)
 	$(call stage_report,6_final,shift,6_final.odb,extracted)
@@ -178,8 +193,8 @@ final-image: $(RESULTS)/6_final.gds
 check-floorplan: $(FLOW)/placed.odb
 	FLOORPLAN_DB=$(FLOW)/placed.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
-# The floorplan check must fail on a moved macro, an M6 strap over a macro and a signal layer
-# above M7.
+# The floorplan check must fail on a moved macro, a long M6 strap over a macro, missing M6
+# joints over a macro, an ungated scan_out and a signal layer above M7.
 test-check-floorplan: $(FLOW)/placed.odb
 	rm -rf $(BUILD)/test/floorplan && mkdir -p $(BUILD)/test/floorplan/settings
 	BREAK_SOURCE=$(FLOW)/placed.odb BREAK_RESULT=$(BUILD)/test/floorplan/moved_macro.odb \
@@ -187,7 +202,9 @@ test-check-floorplan: $(FLOW)/placed.odb
 	FLOORPLAN_DB=$(BUILD)/test/floorplan/moved_macro.odb openroad -exit -no_init scripts/check_floorplan.tcl \
 	    > $(BUILD)/test/floorplan/moved_macro.log; test $$? -eq 1
 	grep "FAIL, .*luma_bank0.* are not in one column" $(BUILD)/test/floorplan/moved_macro.log
-	grep "FAIL, VDD M6 shape at .* lies over a macro" $(BUILD)/test/floorplan/moved_macro.log
+	grep "FAIL, VDD M6 shape at .* lies over a macro and reaches beyond it" $(BUILD)/test/floorplan/moved_macro.log
+	grep "FAIL, VSS has no M6 joint over the macro at" $(BUILD)/test/floorplan/moved_macro.log
+	grep "FAIL, scan_out\[0\] is not gated by scan_en" $(BUILD)/test/floorplan/moved_macro.log
 	cp flow/*.mk $(BUILD)/test/floorplan/settings/
 	sed -i 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' $(BUILD)/test/floorplan/settings/config.mk
 	FLOW_SETTINGS=$(BUILD)/test/floorplan/settings FLOORPLAN_DB=$(FLOW)/placed.odb \

@@ -23,13 +23,35 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO WALL
-# Each macro's M4 power bars are joined by M5 straps over it. M7 straps laid exactly above them
-# take the supply up to M8 without M6 straps, so M6 stays free for signals crossing the wall.
-define_pdn_grid -name wall -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
-    -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid wall -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid wall -layer M7 -width 0.288 -spacing 0.432 -pitch 5.4 -offset 0.916
-add_pdn_connect -grid wall -layers {M4 M5}
-# Two cuts a strap only. A joint along the whole overlap lays an 84 um M6 pad across every track.
-add_pdn_connect -grid wall -layers {M5 M7} -cut_pitch 0.078 -max_rows 2
-add_pdn_connect -grid wall -layers {M7 M8}
+# Each macro's M4 power bars are joined by M5 straps over it, and M7 straps laid exactly above
+# them take the supply up to M8. Over the wall M5 and M7 both run north-south, so they meet
+# only where an M6 strap crosses them. Short M6 strap pairs over each macro, 10.8 um apart and
+# no longer than the macro and its halo, give every M5 strap a joint to M7 at least every 11 um
+# along the macro (eight on an 84 um luma bank). They lie on the tracks of the channel straps
+# kept by POST_PDN_TCL (the core grid's M6 pairs at 10.8 um), so a signal crossing the wall
+# westward on M6 meets one set of blocked tracks, not two: about 12 of the 169 M6 tracks in
+# each 10.8 um. Each macro gets a grid of its own, since the pairs' offset counts from the
+# macro's edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [[$block getCoreArea] yMin]
+set m6_pitch [expr {round(10.8 * $dbu)}]
+set m6_offset [expr {round(0.513 * $dbu)}]
+set wall_grids 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set grid "wall_$wall_grids"
+    set offset [expr {(($core_bottom + $m6_offset - [[$inst getBBox] yMin]) % $m6_pitch + $m6_pitch) % $m6_pitch}]
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list [$inst getName]] \
+        -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.0
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset [expr {double($offset) / $dbu}]
+    add_pdn_stripe -grid $grid -layer M7 -width 0.288 -spacing 0.432 -pitch 5.4 -offset 0.916
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $grid -layers {M7 M8}
+    incr wall_grids
+}

@@ -1,8 +1,11 @@
 # WALL CHANNELS
 # pdngen leaves short M6 straps, with their V5 and V6 vias, in the channels between macro
-# columns. Three in four are removed so that most M6 tracks cross the wall. Every fourth pair,
-# 21.6 um apart, is kept: with none, the channels' rows reached the grid only along their M5
-# straps to the corridor, and the static drop at a channel's far end was 15%.
+# columns. Every second pair is removed so that most M6 tracks cross the wall. The pairs kept,
+# 10.8 um apart, lie on the same tracks as the wall's own M6 pairs over the macros (flow/pdn.tcl).
+# With none, the channels' rows reached the grid only along their M5 straps to the corridor, and
+# the static drop at a channel's far end was 15%; with one pair in 21.6 um, the drop estimate
+# for the channels' rows was 2.9% of VDD once the macros' own drop was fixed, and 1.5% with one
+# pair in 10.8 um.
 set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {
@@ -49,7 +52,7 @@ set core_bottom [[$block getCoreArea] yMin]
 set strap_pitch [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
 proc kept_strap {box core_bottom strap_pitch} {
     set centre [expr {([$box yMin] + [$box yMax]) / 2 - $core_bottom}]
-    return [expr {($centre / $strap_pitch) % 4 == 0}]
+    return [expr {($centre / $strap_pitch) % 2 == 0}]
 }
 
 set removed 0

@@ -207,8 +207,11 @@ foreach inst [$block getInsts] {
 }
 
 # M6 OVER THE WALL
-# The wall is the macros and the channels between neighbouring columns. No M6 power strap runs
-# over a macro. A channel keeps at most one strap pair in 21.6 um, which feeds its rows.
+# The wall is the macros and the channels between neighbouring columns. Over each macro M6
+# carries only the macro grid's short straps: each lies within the macro and its 1 um halo, a
+# rail has at most one in any 10.8 um, and it has one at least every 11 um along the macro (and
+# within 11 um of its ends), so that every M5 strap joins M7 that often. A channel keeps at most
+# one strap pair in 10.8 um, which feeds its rows.
 set macro_boxes {}
 set channel_boxes {}
 foreach box $wall {
@@ -226,6 +229,9 @@ proc overlaps {shape area} {
     lassign $area x0 y0 x1 y1
     return [expr {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0}]
 }
+set joint_pitch [expr {round(11.0 * $dbu)}]
+set strap_pitch [expr {round(10.8 * $dbu)}]
+set grid_halo [expr {round(1.0 * $dbu)}]
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -233,6 +239,7 @@ foreach name {VDD VSS} {
         continue
     }
     set straps [lrepeat [llength $channel_boxes] 0]
+    set over [lrepeat [llength $macro_boxes] {}]
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
             if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M6"} {
@@ -242,10 +249,16 @@ foreach name {VDD VSS} {
             if {[$shape getWireShapeType] eq "DRCFILL" && [$shape getDX] < $dbu && [$shape getDY] < $dbu} {
                 continue
             }
-            foreach area $macro_boxes {
-                if {[overlaps $shape $area]} {
-                    fault [format "$name M6 shape at (%.2f, %.2f) lies over a macro" [um [$shape xMin]] [um [$shape yMin]]]
-                    break
+            for {set index 0} {$index < [llength $macro_boxes]} {incr index} {
+                lassign [lindex $macro_boxes $index] x0 y0 x1 y1
+                if {![overlaps $shape [lindex $macro_boxes $index]]} {
+                    continue
+                }
+                if {[$shape xMin] < $x0 - $grid_halo || [$shape xMax] > $x1 + $grid_halo} {
+                    fault [format "$name M6 shape at (%.2f, %.2f) lies over a macro and reaches beyond it" \
+                        [um [$shape xMin]] [um [$shape yMin]]]
+                } else {
+                    lset over $index [concat [lindex $over $index] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
                 }
             }
             for {set index 0} {$index < [llength $channel_boxes]} {incr index} {
@@ -255,9 +268,25 @@ foreach name {VDD VSS} {
             }
         }
     }
+    for {set index 0} {$index < [llength $macro_boxes]} {incr index} {
+        lassign [lindex $macro_boxes $index] x0 y0 x1 y1
+        set previous $y0
+        set centres [lsort -integer -unique [lindex $over $index]]
+        foreach centre [concat $centres $y1] {
+            if {$centre - $previous > $joint_pitch} {
+                fault [format "$name has no M6 joint over the macro at (%.2f, %.2f) between y = %.2f and %.2f um" \
+                    [um $x0] [um $y0] [um $previous] [um $centre]]
+            }
+            if {$centre != $y1 && $previous != $y0 && $centre - $previous < $strap_pitch - $grid_halo} {
+                fault [format "$name M6 straps over the macro at (%.2f, %.2f) are %.2f um apart at y = %.2f um, closer than 10.8" \
+                    [um $x0] [um $y0] [um [expr {$centre - $previous}]] [um $centre]]
+            }
+            set previous $centre
+        }
+    }
     for {set index 0} {$index < [llength $channel_boxes]} {incr index} {
         lassign [lindex $channel_boxes $index] x0 y0 x1 y1
-        set allowed [expr {int(($y1 - $y0) / (21.6 * $dbu)) + 1}]
+        set allowed [expr {int(($y1 - $y0) / (10.8 * $dbu)) + 1}]
         if {[lindex $straps $index] > $allowed} {
             fault [format "$name has %d M6 straps in the channel at (%.2f, %.2f), more than %d" \
                 [lindex $straps $index] [um $x0] [um $y0] $allowed]
@@ -322,7 +351,30 @@ foreach name [concat clk rst_n scan_en [bus scan_in 8] [bus scan_out 8]] {
 }
 
 # SCAN CHAINS
-proc scan_loads {net} {
+# A chain is followed from its scan_in port through buffers and inverters to each SI pin, and at
+# its end through the AND gate that holds scan_out low outside shift. Each load is {kind object
+# gated}, where gated tells whether the path passed the A input of an AND2 whose B input is
+# driven from scan_en.
+proc driven_from_port {net port {depth 0}} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return 1
+        }
+    }
+    if {$depth > 8} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set input [[$iterm getInst] findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                return [driven_from_port [$input getNet] $port [expr {$depth + 1}]]
+            }
+        }
+    }
+    return 0
+}
+proc scan_loads {net {gated 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -332,18 +384,24 @@ proc scan_loads {net} {
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $master] && $pin eq "SI"} {
-            lappend loads [list flop $inst]
+            lappend loads [list flop $inst $gated]
         } elseif {[regexp {^(BUF|INV)} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend loads {*}[scan_loads [$output getNet]]
+                    lappend loads {*}[scan_loads [$output getNet] $gated]
                 }
+            }
+        } elseif {[regexp {^AND2} $master] && $pin eq "A"} {
+            set enable [[$inst findITerm B] getNet]
+            set output [$inst findITerm Y]
+            if {$enable ne "NULL" && [driven_from_port $enable scan_en] && [$output getNet] ne "NULL"} {
+                lappend loads {*}[scan_loads [$output getNet] 1]
             }
         }
     }
     foreach port [$net getBTerms] {
         if {[string match scan_out* [$port getName]]} {
-            lappend loads [list port $port]
+            lappend loads [list port $port $gated]
         }
     }
     return $loads
@@ -376,6 +434,8 @@ if {$flop_count == 0} {
         }
         if {[llength $loads] != 1 || [lindex $loads 0 0] ne "port" || [[lindex $loads 0 1] getName] ne "scan_out\[$chain\]"} {
             fault "chain $chain from scan_in\[$chain\] does not end on scan_out\[$chain\]"
+        } elseif {![lindex $loads 0 2]} {
+            fault "scan_out\[$chain\] is not gated by scan_en"
         }
         if {$last_flop ne "" && [string match *u_reset_sync* [$last_flop getName]]} {
             set data [[$last_flop findITerm D] getNet]
