@@ -17,6 +17,24 @@ write_spef $spef
 foreach scene {slow fast} {
     read_spef -corner $scene $spef
 }
+# The record of the ECO: slack at each corner before and after, cells added and resized, nets
+# routed again.
+set ::dbf_eco_record [file join $::env(REPORTS_DIR) eco.rpt]
+proc eco_note {text} {
+    set file [open $::dbf_eco_record a]
+    puts $file $text
+    close $file
+}
+proc eco_slack {label} {
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            eco_note "$label, $corner corner, [expr {$delay eq "max" ? "setup" : "hold"}]:"
+            report_checks -path_delay $delay -scenes $corner -format slack_only -digits 1 >> $::dbf_eco_record
+        }
+    }
+}
+file delete $::dbf_eco_record
+eco_slack "before"
 puts "eco: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -33,50 +51,28 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# SCAN OUTPUT GATING
-# Each chain ends on a flop without reset, so scan_out would be unknown after reset and would
-# toggle with the functional logic. An AND with scan_en between the chain's last flop and the
-# port's buffer holds every scan_out low outside shift.
-set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-set scan_enable [$block findNet scan_en]
-set gated 0
+# SCAN OUTPUT GATES
+# Scan stitching put an AND with scan_en ahead of every scan_out port buffer. The ECO only
+# checks that they are there.
 foreach bterm [$block getBTerms] {
     if {![string match scan_out* [$bterm getName]]} {
         continue
     }
-    set buffer_input ""
+    set gated 0
     foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set buffer_input [[$iterm getInst] findITerm A]
-        }
-    }
-    if {$buffer_input eq ""} {
-        utl::error FLW 982 "[$bterm getName] has no port buffer"
-    }
-    set chain_end [$buffer_input getNet]
-    set driver ""
-    foreach iterm [$chain_end getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+            set input_net [[[$iterm getInst] findITerm A] getNet]
+            foreach driver [$input_net getITerms] {
+                if {[$driver isOutputSignal] && [string match scan_out_gate_* [[$driver getInst] getName]]} {
+                    set gated 1
+                }
+            }
         }
     }
-    if {$driver ne "" && [string match scan_out_gate_* [$driver getName]]} {
-        continue
+    if {!$gated} {
+        utl::error FLW 982 "[$bterm getName] has no scan_out gate ahead of its port buffer"
     }
-    set index [regsub -all {[^0-9]} [$bterm getName] ""]
-    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
-    set gated_net [odb::dbNet_create $block scan_out_gated_$index]
-    $buffer_input disconnect
-    $buffer_input connect $gated_net
-    [$gate findITerm A] connect $chain_end
-    [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $gated_net
-    lassign [[$buffer_input getInst] getLocation] x y
-    $gate setLocation $x [expr {$y + [$block getDbUnitsPerMicron]}]
-    $gate setPlacementStatus PLACED
-    incr gated
 }
-utl::info FLW 980 "scan outputs gated with scan_en: $gated"
 
 # REPAIRS
 # scan_en is held at 0 by case analysis, which hides the slew of its buffer tree from repair.
@@ -125,9 +121,20 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach bterm [$block getBTerms] {
-    if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-        dict set changed [[$bterm getNet] getName] [$bterm getNet]
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $before $name] location master
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {$location ne [$inst getLocation]} {
+        incr moved
     }
 }
 set cleared 0
@@ -138,6 +145,7 @@ dict for {name net} $changed {
     }
 }
 utl::info FLW 981 "[dict size $changed] nets changed, $cleared routed nets cleared"
+eco_note "cells added $added, resized $resized, moved only $moved; nets changed [dict size $changed], of them routed before and cleared $cleared"
 global_route -end_incremental
 
 # FILL AND ROUTE
@@ -155,4 +163,15 @@ if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
 report_design_area
+eco_note "routed again: [drt::detailed_route_num_drvs] router markers left"
+
+# SLACK AFTER
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(OBJECTS_DIR) 5_4_eco_after.spef]
+write_spef $spef
+foreach scene {slow fast} {
+    read_spef -corner $scene $spef
+}
+eco_slack "after"
+puts [exec cat $::dbf_eco_record]
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -95,6 +95,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 utl::info FLW 953 "scan output buffers: $port_buffers"
 
+# SCAN OUTPUT GATES
+# Each chain ends on a flop without reset, so a bare scan_out would be unknown after reset and
+# would toggle with the functional logic. An AND with scan_en ahead of each port buffer holds
+# every scan_out low outside shift. Its scan_en input joins the scan enable tree built below.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [$block findNet scan_en]
+set gates 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set buffer_input [chain_end $block "scan_out\[$chain\]"]
+    if {![string match *dbITerm* $buffer_input] || ![string match BUF* [[[$buffer_input getInst] getMaster] getName]]} {
+        utl::error FLW 954 "scan stitching: scan_out\[$chain\] has no port buffer to gate"
+    }
+    set chain_net [$buffer_input getNet]
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    $buffer_input disconnect
+    $buffer_input connect $gated_net
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated_net
+    lassign [[$buffer_input getInst] getLocation] x y
+    $gate setLocation $x [expr {$y + [$block getDbUnitsPerMicron]}]
+    $gate setPlacementStatus PLACED
+    incr gates
+}
+utl::info FLW 959 "scan output gates: $gates"
+
 
 
 # SCAN ENABLE TREE
