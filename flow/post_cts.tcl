@@ -10,15 +10,20 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 # SRAM CLOCK PINS
 # Each macro's clock pin gets an RVT buffer of its own beside the pin. The buffer's input joins
 # the free tree (never a net behind a clock gate) on the net whose arrival, with the buffer and
-# the branch to it, comes closest to 40 ps ahead of the registers' mean latency. The SRAM inputs
-# then meet the macro's 50 ps hold without buffers, and the read path gains the same 40 ps. The
-# estimate is corrected by the measured arrival for up to three rounds.
+# the branch to it, comes closest to 40 ps ahead of the registers' mean latency at the fast
+# corner, where hold is checked. The lead is set there because the macro's 50 ps hold comes from
+# its typical-only view and does not shrink with the corner, while a lead set at the slow corner
+# shrinks to about 0.56 of itself at the fast one (the ratio of the tree's latencies): planned
+# at 40 ps slow, it left the write-data pins 7 ps short of hold at FF after routing. At the slow
+# corner the lead comes to about 70 ps, which the write path into the macro (one register beside
+# it) can spare, and the read path gains it. The estimate is corrected by the measured arrival
+# for up to three rounds.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set latency_sum 0.0
 set latency_count 0
 foreach pin [all_registers -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_min_rise]
     if {[string is double -strict $arrival]} {
         set latency_sum [expr {$latency_sum + $arrival}]
         incr latency_count
@@ -29,6 +34,14 @@ if {$latency_count == 0} {
 }
 set ::dbf_register_latency [expr {$latency_sum / $latency_count}]
 set target [expr {$::dbf_register_latency - 40.0}]
+set slow_sum 0.0
+foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+        set slow_sum [expr {$slow_sum + $arrival}]
+    }
+}
+set slow_latency [expr {$slow_sum / $latency_count}]
 
 # free tree nets, each with its driver's arrival and the places of its pins
 set free_nets [list [[$block findBTerm clk] getNet]]
@@ -50,7 +63,7 @@ for {set index 0} {$index < [llength $free_nets]} {incr index} {
     }
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+        set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_min_rise]
         if {[string is double -strict $arrival]} {
             lappend candidates [list $net $arrival $places]
         }
@@ -66,7 +79,7 @@ proc branch_distance {places x y} {
     return $nearest
 }
 
-# About 30 ps for the buffer and 1 ps for every 10 um of branch, at SS. Each macro takes a net of
+# About 17 ps for the buffer and 1 ps for every 17 um of branch, at FF. Each macro takes a net of
 # its own, so that one branch does not slow another.
 proc choose_branch {candidates x y dbu wanted taken} {
     set best {}
@@ -80,7 +93,7 @@ proc choose_branch {candidates x y dbu wanted taken} {
         if {$distance > 100.0} {
             continue
         }
-        set error [expr {abs($arrival + 30.0 + $distance / 10.0 - $wanted)}]
+        set error [expr {abs($arrival + 17.0 + $distance / 17.0 - $wanted)}]
         if {$error < $best_error} {
             set best_error $error
             set best $net
@@ -118,7 +131,8 @@ proc attach_branch {buffer net} {
 
 # Each round measures every macro and keeps the branch that came closest to the target.
 set report [open [file join $::env(REPORTS_DIR) sram_clock.rpt] w]
-puts $report [format "register mean latency %.1f ps, SRAM target %.1f ps" $::dbf_register_latency $target]
+puts $report [format "register mean latency %.1f ps at FF (%.1f ps at SS), SRAM target %.1f ps at FF" \
+    $::dbf_register_latency $slow_latency $target]
 set best_branch {}
 for {set round 1} {$round <= 3} {incr round} {
     set taken {}
@@ -136,7 +150,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set worst 0.0
     foreach item $sram_buffers {
         lassign $item inst buffer x y wanted
-        set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+        set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
         set error [expr {abs($arrival - $target)}]
         set worst [expr {max($worst, $error)}]
         set branch [[$buffer findITerm A] getNet]
@@ -158,8 +172,11 @@ foreach item $sram_buffers {
 estimate_parasitics -placement
 foreach item $sram_buffers {
     lassign $item inst buffer
-    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    puts $report [format "final   %-48s %7.1f ps on %s" [$inst getName] $arrival [[[$buffer findITerm A] getNet] getName]]
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_min_rise]
+    set slow_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    puts $report [format "final   %-48s %7.1f ps at FF (lead %.1f), %7.1f ps at SS (lead %.1f) on %s" [$inst getName] \
+        $arrival [expr {$::dbf_register_latency - $arrival}] $slow_arrival [expr {$slow_latency - $slow_arrival}] \
+        [[[$buffer findITerm A] getNet] getName]]
 }
 close $report
 puts [exec cat [file join $::env(REPORTS_DIR) sram_clock.rpt]]

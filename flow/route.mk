@@ -2,6 +2,7 @@
 # Signals on M2 to M7, the clock tree on M5 and M6.
 export FASTROUTE_TCL = $(DBF_ROOT)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(DBF_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DBF_ROOT)/flow/post_global_route.tcl
 
 # DETAILED ROUTE
 export OR_SEED = 7
