@@ -30,11 +30,11 @@ mutants:
 # time, the longest first. A proof that has not finished after 30 minutes fails. The pass sequencer's luma stream at
 # RADIUS 9 is left out: its induction step has not finished within 30 minutes.
 LINE_STORE_PROOFS := pass_sequencer:luma_radius6 pass_sequencer:quarter_radius9 pass_sequencer:quarter_radius6 \
-    stream_loader:luma_radius9 stream_loader:luma_radius8 pass_sequencer:chroma_radius6 pass_sequencer:chroma_radius9 \
-    pass_sequencer:cquarter_radius6 pass_sequencer:cquarter_radius9 pass_sequencer:table_radius6 \
+    stream_loader:luma_radius9 stream_loader:luma_radius8 read_path:luma_landing pass_sequencer:chroma_radius6 \
+    pass_sequencer:chroma_radius9 pass_sequencer:cquarter_radius6 pass_sequencer:cquarter_radius9 pass_sequencer:table_radius6 \
     pass_sequencer:table_radius9 stream_loader:luma_radius6 stream_loader:chroma_radius6 \
     stream_loader:chroma_radius9 stream_loader:quarter stream_loader:range stream_loader:cquarter \
-    bank_controller:radius6 bank_controller:radius9
+    bank_controller:radius6 bank_controller:radius9 read_path:bank_read read_path:range_order
 HANDSHAKE_PROOFS := unpacker:prove unpacker:cover requantizer:prove requantizer:cover
 PROOF_STAMPS := $(foreach proof,$(LINE_STORE_PROOFS),$(FORMAL)/line_store/$(subst :,_,$(proof)).pass) \
     $(foreach proof,$(HANDSHAKE_PROOFS),$(FORMAL)/handshake/$(subst :,_,$(proof)).pass)
