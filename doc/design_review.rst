@@ -3,7 +3,8 @@ DBF design review
 
 The plan was reviewed against the statement of work before any design work,
 by working concrete cases through it. A second review of the plan added three
-more cases (the last three rows). Each row gives the failing case as found,
+more cases, and a third, after the first full sign-off (R16), two more (the last
+two rows). Each row gives the failing case as found,
 its severity, the fix now in the specification, and the test or run that
 covers it. Severity high is a missed target or a malfunction, medium a costly
 change later, low a wrong figure in the plan.
@@ -107,3 +108,21 @@ change later, low a wrong figure in the plan.
      - A ring of three words per row (two for the range rows). The size was
        recounted at the first synthesis, which set RADIUS to 6.
      - bench figure ``line_pass_max``, records R01 and R06 in runs/
+   * - The router held 49 GB resident, plus 20 GB of swap made by hand, at 8
+       threads. A machine without swap has about 44 GB. If the memory is per
+       thread, at most five threads fit and routing takes 8/5 as long; if it
+       is mostly shared, no thread count fits.
+     - high
+     - The router's peak memory is measured on one iteration at 2, 4 and 8
+       threads, which splits shared from per-thread memory, and the thread
+       count is pinned from it. If the shared part alone does not fit, routing
+       stays as it is and the item is listed with its figures.
+     - router memory record R17 in runs/
+   * - A leaf that meets 60 ps of clock-pin slew only by its drive fails on a
+       long leaf wire. Nine clock pins of about 0.6 fF each are far below a
+       BUFx8's load, so the 122 ps came from the wire.
+     - medium
+     - Clock gates whose registers spread are split by location, leaf
+       clusters are smaller, and every clock pin is read at TT with the global
+       route's parasitics before detailed routing, then at sign-off.
+     - clock screen in the global-route record R18, and the whole sign-off
