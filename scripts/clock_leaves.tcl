@@ -28,7 +28,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
         exit 1
     }
     read_spef $::env(CLOCK_SPEF)
-    set source "extracted"
+    set source "[file tail $::env(CLOCK_SPEF)]"
 } elseif {[catch {estimate_parasitics -global_routing}]} {
     estimate_parasitics -placement
     set source "placement"
