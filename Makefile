@@ -48,7 +48,7 @@ ROUTE_INPUTS := $(ROUTE_FIRST_INPUTS) flow/route_continue.tcl flow/route_steps.t
 ECO_INPUTS := flow/config.mk flow/route.mk flow/eco.tcl flow/route_steps.tcl flow/fastroute.tcl constraints/func.sdc
 FINISH_INPUTS := flow/config.mk flow/route.mk flow/pre_final_report.tcl
 
-.PHONY: platform synth floorplan place cts grt grt-screens route eco finish views place-image final-image check-floorplan \
+.PHONY: platform synth floorplan place cts grt grt-screens route eco finish views views-check test-views-check place-image final-image check-floorplan \
     test-check-floorplan test-check-floorplan-routed test-platform early FORCE
 
 platform: $(PLATFORM_DIR)/.done
@@ -178,6 +178,16 @@ views: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/dbf.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/dbf.spef
 	ls -l $(VIEWS)
+
+# The abstract and the func models are read in OpenROAD under a two-copy wrapper, the GDS in
+# KLayout against the abstract, and each model in OpenSTA against the block's own timing, on
+# whatever is in build/views. Neither target builds the views.
+views-check:
+	scripts/views/run.sh --views $(VIEWS)
+
+# Each read-back check must fail on bad copies of the views.
+test-views-check:
+	scripts/views/run.sh --views $(VIEWS) --self-test
 
 IMAGE_LEFS := $(addprefix $(abspath $(PLATFORM_DIR))/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
     asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)

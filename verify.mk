@@ -27,10 +27,10 @@ mutants:
 
 # FORMAL
 # Each proof runs from its own folder, since SBY resolves its files from there, and four run at a
-# time, the longest first. A proof that has not finished after 30 minutes fails. The pass sequencer's luma stream at
-# RADIUS 9 is left out: its induction step has not finished within 30 minutes.
+# time, the longest first. A proof that has not finished after 30 minutes fails.
 LINE_STORE_PROOFS := pass_sequencer:luma_radius6 pass_sequencer:quarter_radius9 pass_sequencer:quarter_radius6 \
-    stream_loader:luma_radius9 stream_loader:luma_radius8 read_path:luma_landing pass_sequencer:chroma_radius6 \
+    pass_sequencer:luma_radius9 stream_loader:luma_radius9 stream_loader:luma_radius8 read_path:luma_landing \
+    pass_sequencer:chroma_radius6 \
     pass_sequencer:chroma_radius9 pass_sequencer:cquarter_radius6 pass_sequencer:cquarter_radius9 pass_sequencer:table_radius6 \
     pass_sequencer:table_radius9 stream_loader:luma_radius6 stream_loader:chroma_radius6 \
     stream_loader:chroma_radius9 stream_loader:quarter stream_loader:range stream_loader:cquarter \
@@ -91,6 +91,7 @@ signoff: views
 	-scripts/fourstate/run.sh --netlist $(RESULTS)/6_final.v; echo "fourstate $$?" >> $(SIGNOFF_LOG)
 	-$(PYTHON) scripts/vt_mix.py $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds; \
 	    echo "vt_mix $$?" >> $(SIGNOFF_LOG)
+	-scripts/views/run.sh --views $(VIEWS); echo "views_check $$?" >> $(SIGNOFF_LOG)
 	-FLOORPLAN_DB=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl; \
 	    echo "floorplan $$?" >> $(SIGNOFF_LOG)
 	-$(MAKE) --no-print-directory test-check-floorplan-routed; echo "floorplan_bad_input $$?" >> $(SIGNOFF_LOG)

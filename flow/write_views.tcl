@@ -14,10 +14,13 @@ set corner $::env(CORNERS)
 set mode $::env(DBF_VIEW_MODE)
 set views $::env(DBF_VIEWS_DIR)
 write_sdc -no_timestamp [file join $views dbf_${mode}_${corner}.sdc]
+# The model holds the tree's insertion delay, not the clock source's.
+set_clock_latency -source 0 [all_clocks]
 if {$mode eq "func"} {
-    # The model holds the tree's insertion delay, not the clock source's.
-    set_clock_latency -source 0 [all_clocks]
     write_timing_model -scene $corner [file join $views dbf_${corner}.lib]
+} else {
+    # A library name of its own, so that a chip run can load the func and shift models side by side.
+    write_timing_model -scene $corner -library_name dbf_${mode}_${corner} [file join $views dbf_${mode}_${corner}.lib]
 }
 if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers [file join $views dbf.lef]

@@ -1,0 +1,452 @@
+DBF integration notes
+=====================
+
+The chip places two copies of the hardened block ``dbf``, one for the main
+picture and one for picture-in-picture. These notes give what a chip team needs
+to place them, to connect their supply and clock, and to sign off the paths
+around them. The port behaviour is in the DBF interface notes and the function
+in the DBF debanding filter specification.
+
+Every figure names its run. The layout and the hand-off views are those of run
+R15. The sign-off figures are from run R16, the whole sign-off of R15's layout,
+which ended in SIGNOFF FAIL with four open misses (hold at FF, slew at SS,
+clock-pin slew at TT and static drop). Figures marked "read-back" were measured
+on R15's views by the read-back scripts (``scripts/views/run.sh``), recorded in
+the run record "R15 views: read-back as a chip team would".
+
+Views
+-----
+
+``make views`` writes the views to ``build/views``, one OpenROAD session per
+corner and mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - contents
+   * - ``dbf.gds``
+     - layout, with the SRAM macros as empty cells (see Layout)
+   * - ``dbf.lef``
+     - abstract: outline, pins, obstructions
+   * - ``dbf.v``, ``dbf.spef``
+     - final netlist and its extracted parasitics
+   * - ``dbf_slow.lib``, ``dbf_fast.lib``
+     - timing models in ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``dbf_shift_slow.lib``
+     - timing model in ``shift`` at SS, written from the next ``make views`` on
+       (R15's views do not have it)
+   * - ``dbf_func_slow.sdc``, ``dbf_func_fast.sdc``, ``dbf_shift_slow.sdc``
+     - the SDC of each session as the tool wrote it
+
+The written SDCs give the port delays against an internal register's clock pin
+(``-reference_pin``), so they serve the block's own timing only. The chip
+should take the budgets from Port budgets below.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - item
+     - value
+     - run
+   * - outline (die)
+     - 259.20 x 274.32 um, origin at the lower left
+     - R15
+   * - core
+     - 254.88 x 270.00 um, 2.16 um inside each edge
+     - R15
+   * - LEF class
+     - ``BLOCK``, both copies placed ``R0``
+     - R15
+
+Every signal pin is a 0.192 um deep, 0.024 um wide shape on the edge, on the
+kit's M4 or M5 track (0.012 um plus a multiple of 0.048 um from the block's
+origin).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 46 32
+
+   * - edge
+     - layer
+     - pins, in order
+     - position (um)
+   * - west
+     - M4
+     - ``in_data[0]`` to ``[39]``, ``in_type[0..1]``, ``in_line_end``,
+       ``in_stripe_start``, ``in_stripe_end``, ``in_valid``, ``in_ready``
+     - y = 2.832 to 133.104, pitch 2.832
+   * - west
+     - M4
+     - ``out_data[0]`` to ``[39]``, ``out_type[0..1]``, ``out_line_end``,
+       ``out_stripe_start``, ``out_stripe_end``, ``out_valid``, ``out_ready``
+     - y = 139.968 to 270.240, pitch 2.832
+   * - south
+     - M5
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[0..7]``, ``scan_out[0..7]``
+     - x = 48.144 to 120.144, about 4.0 apart
+
+We place each copy with its origin on a multiple of 0.048 um in both axes, so
+that its pins sit on the chip's M4 and M5 tracks. OpenROAD's detailed router
+finds a planar access point on every pin of both copies placed this way
+(read-back, 433 points, none missing).
+
+The abstract obstructs M1 to M9 and the Vt layers over (0, 0) to
+(257.04, 273.259) um. The strips outside it (2.16 um on the east, 1.06 um on
+the north) hold no metal in the GDS (read-back). Nothing of the chip may be
+routed over the block.
+
+Power
+-----
+
+VDD and VSS are pins on M9 only. Each is 12 straps, 1.6 um wide, 21.6 um apart,
+from y = 2.151 to 272.169 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - pin
+     - x of the strap's west side (um), k = 0 to 11
+     - run
+   * - VSS
+     - 3.36 + 21.6 k
+     - R15
+   * - VDD
+     - 6.56 + 21.6 k
+     - R15
+
+Inside the block the rails are on M1 and M2 and the straps on M5, M6, M7, M8
+(east-west, 1.6 um at 21.6 um) and M9. The chip's grid meets the block only on
+M9, so we require:
+
+* The chip's M9 straps run exactly over the block's M9 pins, with the same
+  width and pitch. The block's x origin is chosen so that 3.36 um from it falls
+  on a chip VSS strap, and the two copies (both ``R0``) are therefore a
+  multiple of 21.6 um apart in x.
+* The chip's M8 straps stop at the block's edge and meet the M9 straps outside
+  it.
+* The pins end 2.151 um inside the south and north edges, and the M9
+  obstruction covers that gap on the south side and most of it on the north.
+  A chip strap that joins a pin across the edge therefore overlaps the
+  obstruction, though the GDS has no M9 there. This has not been tried in a
+  chip run.
+
+The supply budget is 3% static drop on each rail. The block alone uses more
+than all of it, so none is left for the chip's grid until the block's own drop
+is repaired:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - figure
+     - VDD
+     - VSS
+     - run
+   * - static drop, ideal supplies on the M9 pins
+     - 5.9% (41.4 mV)
+     - 6.1% (43.0 mV)
+     - R16
+   * - place of the worst drop
+     - luma bank 0 macro
+     - luma bank 1 macro
+     - R16
+
+Power on the workload is 62.1 mW at TT, of which 31.9 mW is the macros' power
+from the specification's figure (R16). Both drop and power rest on that macro
+figure and are estimates.
+
+Clock
+-----
+
+``clk`` is the only clock port. Mode ``func`` runs it at 1.176 ns (850 MHz) and
+mode ``shift`` at 10 ns (100 MHz). The two never run together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - insertion delay from ``clk`` (ps)
+     - SS
+     - TT
+     - FF
+   * - mean arrival at the registers (R16)
+     - 573.5
+     - 411.9
+     - 319.9
+   * - earliest and latest register, with derates (read-back)
+     - 438.2, 673.2
+     - not measured
+     - 255.2, 397.8
+   * - earliest and latest register, without derates, as in the models
+       (read-back)
+     - 461.2, 641.1
+     - not measured
+     - 268.6, 378.8
+   * - port registers from the mean, worst (R16, limit 58.8)
+     - 37.0
+     - 31.0
+     - 30.8
+
+The models carry the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk``. The chip balances the flops that talk to
+the block to the block's mean arrival, since the port budgets count from it.
+The ``clk`` pin load is 12.3 fF in the slow model.
+
+Port budgets
+------------
+
+The block is built to these budgets (constraints of mode ``func``). Each delay
+counts from the mean clock arrival at the block's registers. An input delay is
+the time that the chip may use before the pin, and an output delay the time
+that the chip needs after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15 20
+
+   * - ports
+     - direction
+     - max (ps)
+     - min (ps)
+   * - ``in_data``, ``in_type``, input flags, ``in_valid``
+     - input
+     - 470
+     - 0
+   * - ``out_ready``
+     - input
+     - 470
+     - 0
+   * - ``in_ready``
+     - output
+     - 590
+     - 0
+   * - ``out_data``, ``out_type``, output flags, ``out_valid``
+     - output
+     - 530
+     - 0
+   * - ``scan_in``, ``scan_out``
+     - input, output
+     - 471
+     - 0
+
+Inputs are driven by BUFx4_ASAP7_75t_R and outputs load 10 fF. Setup
+uncertainty is 35 ps and hold uncertainty 8 ps. In mode ``shift`` every stream
+and scan port has 4000 ps. ``rst_n`` is bounded to 1 ns from the pin and has
+no hold check. ``out_type[0]`` is tied low, since the types in use are 0 and 2.
+
+Within these budgets R16 leaves 279.7 ps at ``in_ready`` for setup at SS and
+48.2 ps at ``scan_out[3]`` for hold at FF.
+
+Timing models
+-------------
+
+The chip times the copies with the Liberty models. Their figures at the ports,
+counted from the clock edge at ``clk`` with 10 fF on each output, and the
+block's own figures from its netlist and parasitics (read-back, worst port of
+each group):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - figure (ps)
+     - model SS
+     - block SS
+     - model FF
+     - block FF
+     - run
+   * - ``in_data`` setup, hold
+     - -246.9, 372.9
+     - -206.6, 412.7
+     - -177.2, 238.9
+     - -154.9, 261.2
+     - R15 read-back
+   * - ``in_valid`` setup, hold
+     - -96.8, 413.2
+     - -63.2, 448.4
+     - -100.8, 249.8
+     - -81.9, 268.7
+     - R15 read-back
+   * - ``out_ready`` setup, hold
+     - -90.0, 395.4
+     - -55.7, 432.3
+     - -88.8, 240.6
+     - -69.8, 261.4
+     - R15 read-back
+   * - ``in_ready`` clock to output, late and early
+     - 808.6, 805.6
+     - 850.4, 741.3
+     - 426.4, 424.8
+     - 449.1, 392.1
+     - R15 read-back
+   * - ``out_valid`` clock to output, late and early
+     - 804.7, 796.3
+     - 849.5, 736.7
+     - 435.0, 432.2
+     - 463.4, 405.0
+     - R15 read-back
+   * - ``out_data`` clock to output, late and early
+     - 804.4, 768.7
+     - 846.9, 703.3
+     - 402.1, 413.0
+     - 428.2, 379.3
+     - R15 read-back
+
+The models are written without the block's derates (5% on cells and wires, 10%
+on the macros) and with one arc for early and late. Against the block's
+signed-off timing they are optimistic by up to 65.4 ps at SS and 33.6 ps at FF,
+worst on the early clock-to-output arcs (read-back). Without derates the block
+and the models agree to 0.0 ps on setup and hold and to 29.9 ps on clock to
+output. We therefore ask the chip to keep 70 ps of margin at SS and 35 ps at
+FF on every path that ends or starts at a copy, or to time the copies flat from
+``dbf.v`` and ``dbf.spef``. No port path of the block touches a macro, so these
+figures do not rest on the macros' typical-only timing.
+
+Further points for a chip run:
+
+* Each output pin of the models has a capacitance (up to 8.8 fF at
+  ``out_data[1]``, 6.0 fF at ``out_valid``) that OpenSTA adds to the outside
+  load.
+* VDD and VSS appear as input pins, not as supply pins.
+* The models carry no power and no slew or load limits, so chip power and
+  electrical checks need the block's netlist and parasitics.
+* Both func models name their library ``dbf``, so OpenSTA warns (STA-1140) when
+  one run reads both corners. The shift model is library ``dbf_shift_slow``.
+* Written from R15's database, the shift model has arcs at ``in_valid``,
+  ``out_ready``, ``in_ready``, ``out_type[1]``, the output flags and
+  ``out_valid`` only, and none at ``scan_in`` or ``scan_out``. With ``scan_en``
+  held at 1, OpenSTA keeps only the falling CLK to GCLK arc of
+  ICGx1_ASAP7_75t_R, so every flop behind a clock gate loses its clock edge
+  (OpenSTA's ``check_setup`` finds 57,058 unconstrained endpoints on R15's
+  netlist in ``shift``). Scan port timing in ``shift`` is therefore not
+  covered by the views yet.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous from outside. The block synchronises
+it with two flip-flops and one more stage, so ``clk`` must run during reset.
+The minimum reset is 8 cycles of ``clk`` with ``rst_n`` low. ``in_ready`` rises
+at the fourth clock edge after ``rst_n`` rises (DBF interface notes, Reset). In
+``shift`` the chip holds ``rst_n`` high. One reset may serve both copies.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, in eight chains from ``scan_in[i]`` to
+``scan_out[i]``. ``scan_en`` is 1 in ``shift`` and 0 in ``func``, and it also
+drives the test enable of every clock gate, so that all flip-flops shift. The
+shift clock is 100 MHz. SDFH has only an inverted output, so a chain of odd
+length returns its input inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - chains
+     - flip-flops each
+     - at ``scan_out``
+     - run
+   * - 0, 1, 2
+     - 5,001
+     - inverted
+     - R16 (R15 netlist)
+   * - 3 to 7
+     - 5,000
+     - not inverted
+     - R16 (R15 netlist)
+
+The scan shift simulation of R16 passed all eight chains in 5,097 shift cycles.
+
+Outside shift each ``scan_out`` should stay low. The flow inserts an AND with
+``scan_en`` ahead of each ``scan_out`` port buffer at scan stitching, from
+commit 624e793 on. R15's layout is older and has no such gate, so its
+``scan_out`` pins follow the last flip-flop of each chain and are unknown after
+reset (R16 four-state run).
+
+Vt mix and leakage
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - cells
+     - count
+     - leakage at TT
+     - run
+   * - RVT
+     - 133,820 (94.5%)
+     - 24.4 uW
+     - R15 netlist, R16 power
+   * - LVT
+     - 7,834 (5.5%)
+     - 10.3 uW
+     - R15 netlist, R16 power
+   * - SLVT
+     - 0
+     - none
+     - R15 netlist
+   * - SRAM macros (7 of 256x128, 1 of 256x64)
+     - 8
+     - 1,031 uW, typical model only (estimate)
+     - R16 power
+   * - block
+     -
+     - 1.066 mW
+     - R16 power
+
+The standard-cell leakage includes the tap, fill and decap cells. The counts are of
+the netlist's logic cells.
+
+Layers
+------
+
+The block routes signals on M2 to M7. Its grid uses M1 and M2 for rails, M5 to
+M9 for straps, and M9 for its supply pins. R16 found no signal wire on M8 or M9.
+The block still leaves no layer to the chip over its outline, because its own
+M8 and M9 straps run across it and the abstract obstructs every metal. Chip
+wires go around the copies, and the chip's supply meets them on M9 as above.
+
+Layout
+------
+
+The GDS holds the standard cells and all routing. The eight SRAM instances
+(``fakeram_256x128`` seven times, ``fakeram_256x64`` once) are cells with no
+layout, so the chip merges the SRAM layouts into those cells before its own
+DRC and LVS. R16's DRC and LVS took the macros as their LEF pins. The layer
+numbers are those of the kit's KLayout technology (for example M4 at 40/0, its
+pins at 40/251 and its labels at 40/2).
+
+Rebuilding the views
+--------------------
+
+From a clean checkout:
+
+#. ``make platform`` runs ``flow/setup_platform.sh`` and builds the kit copy
+   in ``build/platform/asap7`` with RVT and LVT cells only (no SLVT).
+#. ``make views`` runs the flow from synthesis to the GDS and writes the views.
+   R15's detailed route alone took 3 h 9 min and about 49 GB resident plus
+   20 GB of swap.
+#. ``scripts/views/run.sh`` reads the views back, and
+   ``scripts/views/run.sh --self-test`` shows that it fails on bad views.
+
+Open points
+-----------
+
+* The block's own static drop is over the whole 3% budget (R16).
+* Hold at FF misses by 6.9 ps on 25 endpoints inside the block, 181 pins
+  exceed the slew limit at SS and 50 clock pins exceed 60 ps at TT (R16). The
+  ECO stage that repairs hold and slew has not run to a GDS.
+* The models are optimistic by up to 65.4 ps (read-back), and the shift model
+  lacks the scan ports.
+* No chip-level run has read the views. The M9 joining at the block's edges,
+  orientations other than ``R0`` and abutment of the two copies are not
+  checked.
