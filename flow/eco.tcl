@@ -83,6 +83,79 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# CLOCK LEAVES
+# The sign-off holds every register clock pin to 60 ps of slew at TT. A leaf whose clock pins
+# pass 60 ps at the slow corner gets a copy of its buffer. The flow loads no typical corner, and
+# on R15's routed block such leaves read 1.10 to 1.18 times slower at SS than at TT, so 60 ps at
+# SS is about 52 ps at TT. Its sinks are split at the median of
+# their box's longer side, and the copy drives the half farther from the buffer, from the
+# buffer's own input net. The leaf net is routed again with the copy's nets.
+set ::dbf_eco_nets {}
+set leaf_limit 60.0
+set leaves {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $leaf_limit} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        dict set leaves [$net getName] $net
+    }
+}
+set split_leaves 0
+dict for {name net} $leaves {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            set box [[$iterm getInst] getBBox]
+            lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+        utl::warn FLW 983 "clock leaf $name: a single sink or no buffer driver, left as it is"
+        continue
+    }
+    set xs [lmap item $sinks {lindex $item 1}]
+    set ys [lmap item $sinks {lindex $item 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    lassign [$driver getLocation] driver_x driver_y
+    set centres {}
+    foreach group [list $low $high] {
+        set x 0
+        set y 0
+        foreach item $group {
+            incr x [lindex $item 1]
+            incr y [lindex $item 2]
+        }
+        lappend centres [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    }
+    set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}}]
+    set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+    set group [lindex [list $low $high] $far]
+    lassign [lindex $centres $far] x y
+
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+    set copy_net [odb::dbNet_create $block "${name}_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend ::dbf_eco_nets $net
+    incr split_leaves
+}
+utl::info FLW 984 "clock leaves: [dict size $leaves] leaf nets over $leaf_limit ps at the slow corner, $split_leaves split"
+
 # LEGALIZATION
 # Cells that kept their place and size are locked, so that legalization moves only new and
 # resized cells and the routed wires of the rest stay valid.
@@ -120,6 +193,9 @@ foreach inst [$block getInsts] {
             dict set changed [$net getName] $net
         }
     }
+}
+foreach net $::dbf_eco_nets {
+    dict set changed [$net getName] $net
 }
 set added 0
 set resized 0

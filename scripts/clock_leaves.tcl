@@ -1,13 +1,14 @@
-# Usage: CLOCK_DB=build/flow/grt.odb [CLOCK_SPEF=file.spef] [CLOCK_LIMIT_PS=60] [CLOCK_REPORT=file]
-#        openroad -exit -no_init scripts/clock_leaves.tcl
-# Clock-pin slew at the typical corner, with the block's extracted parasitics where a SPEF is
+# Usage: CLOCK_DB=build/flow/grt.odb [CLOCK_SPEF=file.spef] [CLOCK_LIMIT_PS=60] [CLOCK_CORNER=TT]
+#        [CLOCK_REPORT=file] openroad -exit -no_init scripts/clock_leaves.tcl
+# Clock-pin slew at the typical corner (or CLOCK_CORNER), with the block's extracted parasitics where a SPEF is
 # given and the global route's (or placement's) estimate otherwise. Every register and macro
 # clock pin over the limit is counted, and each leaf net that drives one is listed with its
 # driver, sinks, the sinks' bounding box, its wire capacitance and the slew at its driver's
 # input. Exits 1 when any pin is over the limit or when an input is missing.
 set database $::env(CLOCK_DB)
 set limit [expr {([info exists ::env(CLOCK_LIMIT_PS)] ? $::env(CLOCK_LIMIT_PS) : 60.0)}]
-set libraries [glob -nocomplain build/platform/asap7/lib/NLDM/*_TT_*.lib* build/platform/asap7/lib/NLDM/fakeram_*.lib]
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "TT"}]
+set libraries [glob -nocomplain build/platform/asap7/lib/NLDM/*_${corner}_*.lib* build/platform/asap7/lib/NLDM/fakeram_*.lib]
 if {![file exists $database] || [llength $libraries] < 12} {
     puts "clock_leaves: FAIL, missing database or Liberty"
     exit 1
@@ -82,8 +83,8 @@ set report stdout
 if {[info exists ::env(CLOCK_REPORT)]} {
     set report [open $::env(CLOCK_REPORT) w]
 }
-puts $report [format "clock_leaves: %s, %s parasitics at TT, %d clock pins, worst %.1f ps, %d over %.0f ps on %d leaf nets" \
-    $database $source $counted $worst [tcl::mathop::+ 0 {*}[lmap {k v} $over {llength $v}]] $limit [dict size $over]]
+puts $report [format "clock_leaves: %s, %s parasitics at %s, %d clock pins, worst %.1f ps, %d over %.0f ps on %d leaf nets" \
+    $database $source $corner $counted $worst [tcl::mathop::+ 0 {*}[lmap {k v} $over {llength $v}]] $limit [dict size $over]]
 puts $report "leaf net | driver | sinks | over | worst ps | sink box um | wire"
 dict for {name items} $over {
     set net [$block findNet $name]
