@@ -48,6 +48,13 @@ Results
    ir_estimate: VDD worst 1.52% (10.6 mV at u_line_store.u_bank_controller.u_quarter_chroma.u_macro), worst at a macro 1.52%, 137119 instances
    ir_estimate: VSS worst 1.14% (8.0 mV at u_line_store.u_bank_controller.u_quarter_chroma.u_macro), worst at a macro 1.14%, 137119 instances
 
+The drop maps show the worst drop in each 2 um bin, VDD left and VSS right, green for none and
+red for 3% or more; each macro is one point at its origin. They are drawn by
+``scripts/drop_map.py`` from the estimate's voltage files, for R15's global-route database with
+the old grid (``runs/r15_drop_map.png``) and for R18's (``runs/r18_drop_map.png``):
+
+.. image:: r18_drop_map.png
+
 Reading the results
 -------------------
 
