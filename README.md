@@ -139,10 +139,12 @@ Open (each is listed in [signoff/pending](signoff/pending) where a check sees it
   on the 931 buffers of the global-route repair.
 - The Liberty models carry no derate and read up to 65 ps optimistic at SS
   against the block's signed-off timing (read-back of R15's views).
-- CI takes about 31 minutes against the 20-minute aim. Its critical path is the
-  flow through placement (synthesis about 9 minutes, placement 19), which runs
-  once; the checks and proofs run beside it and end earlier. No repeated work
-  was found to remove.
+- CI takes about 31 minutes against the 20-minute aim, an estimate from the
+  times of its parts; the latest rehearsal on a fresh clone with an empty HOME
+  (commit ece077c) passed in 38.5 minutes while the router ran beside it. Its
+  critical path is the flow through placement (synthesis about 9 minutes,
+  placement 19), which runs once; the checks and proofs run beside it and end
+  earlier. No repeated work was found to remove.
 - The plan's double-width clock trunk cannot be drawn in this kit (runs R12 and
   R13); the trunk has double spacing at the layers' own width.
 - `make signoff` has not run end to end in one invocation, and a run from a
