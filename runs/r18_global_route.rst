@@ -77,3 +77,30 @@ leaves was not run in this pass.
 The hold miss of -7.8 ps in ``func`` (five endpoints under zero) is on register-to-register
 paths into the luma bank write-data registers, such as ``packer_half[0].luma_bits[0]`` to
 ``u_luma_bank1.write_data_q[0]``. It is left to the ECO's hold repair on the routed block.
+
+Detailed route
+--------------
+
+``make route`` then routed this database with the same two passes as R15, at 8 threads, with
+about 20 GB of swap and, for part of the time, a CI rehearsal and other checks beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass and step
+     - markers after
+   * - first pass, iteration 0
+     - 76,141
+   * - first pass, iteration 1
+     - 12,005 (1 h 48 min for the pass, 48.9 GB peak)
+   * - second pass, steps 0 to 5
+     - 10,066, 336, 22, 3, 3, 0 (about 1 h 48 min)
+
+.. code-block:: text
+
+   [INFO FLW-0974] route steps: step 5, 0 markers
+   Total wire length = 1571606 um.
+   Total number of vias = 2005523.
+   [INFO ANT-0002] Found 0 net violations.
+
+The routed database (``routed.odb``) has not yet been through the ECO, the finish or a sign-off.

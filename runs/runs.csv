@@ -16,4 +16,4 @@ r14,973fb84,global route,0.0,0.0,-4.7,0,,26392,"full rerun: named pass registers
 r15,973fb84 (router steps as in 686689c),detailed route and finish,0.0,0.0,-11.4,0,0,26392,"first complete route: 11754 markers after the first pass, 364 after one repair step, 0 after three (3 h 9 min, 49 GB peak resident plus swap); 1.55 m of wire; flow report hold -11.4 ps func and -4.1 ps shift at extracted parasitics"
 r16,686689c (layout of r15),whole sign-off,0.7,0.0,-6.9,,0,26392,"SIGNOFF FAIL on stale pending rows only for rtl, routing, drc and lvs, which pass; hold -6.9 ps at FF on 25 endpoints, 181 slew misses at SS, 50 clock pins over 60 ps, IR drop 5.9% and 6.1%; power 62.1 mW"
 r17,973fb84 (database of r15),detailed route memory,,,,,,,"router memory at 2 and 4 threads to 20% of iteration 0: 41.0 and 41.1 GB, against 42.0 GB at 8 threads (r15); shared, not per thread; stays at 8 threads, listed as route:memory"
-r18,24577b2,global route,0.0,0.0,-7.8,0,,26587,"closure fixes: M6 pairs over macros, scan_out gates at stitching, gate split and 16/20 um leaf clusters, SRAM lead at FF, slew margin and both-mode repair, SRAM input hold at 30 ps; no overflow; clock screen 66.8 ps at TT (10 pins over 60); drop estimate 1.52% and 1.14%"
+r18,24577b2,global route and detailed route,0.0,0.0,-7.8,0,,26587,"closure fixes: M6 pairs over macros, scan_out gates at stitching, gate split and 16/20 um leaf clusters, SRAM lead at FF, slew margin and both-mode repair, SRAM input hold at 30 ps; no overflow; clock screen 66.8 ps at TT (10 pins over 60); drop estimate 1.52% and 1.14%; detailed route to 0 markers (12005 after the first pass), 1.57 m of wire, 0 antenna"

@@ -25,9 +25,10 @@ in the stage that makes it, and the block has been rebuilt with the fixes up
 to global route (run R18): no overflow, a drop estimate of 1.52% and 1.14% at
 the typical corner, every SRAM input at least 28.8 ps of hold at FF, 10 clock
 pins over 60 ps at TT on two leaves, and `scan_out` known and low after reset.
-R18's detailed routing has run its first pass (12,005 markers left after it,
-1 h 48 min); its second pass, the ECO, the GDS and the whole sign-off on it
-have not finished. There is one level, so the flat timing of `dbf`
+R18's detailed routing reached 0 router markers and 0 antenna violations
+(12,005 markers after the first pass, then 10,066, 336, 22, 3, 3 and 0 in the
+stepped second pass, 3 h 36 min in all beside other runs). The ECO, the GDS
+and the whole sign-off of R18 have not run yet. There is one level, so the flat timing of `dbf`
 is the level's own timing.
 
 Each figure names its run. Runs R14 to R16 use the RTL of commit 02eafd8 with
@@ -124,9 +125,8 @@ Closed:
 
 Open (each is listed in [signoff/pending](signoff/pending) where a check sees it):
 
-- R18's second routing pass, ECO, GDS and whole sign-off. The four classes of
-  R16 stay listed with R16's figures until a sign-off of a new GDS reads them
-  again.
+- R18's ECO, GDS and whole sign-off. The four classes of R16 stay listed with
+  R16's figures until a sign-off of a new GDS reads them again.
 - The detailed router needs about 47 GB resident at any thread count (run R17:
   41.0, 41.1 and 42.0 GB at 20% of its first iteration at 2, 4 and 8 threads),
   because it keeps a whole batch of clip workers until the batch ends. This
