@@ -45,7 +45,7 @@ CTS_INPUTS := flow/config.mk flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow
 GRT_INPUTS := flow/config.mk flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
 ROUTE_FIRST_INPUTS := flow/config.mk flow/route.mk flow/pre_detail_route.tcl
 ROUTE_INPUTS := $(ROUTE_FIRST_INPUTS) flow/route_continue.tcl flow/route_steps.tcl
-ECO_INPUTS := flow/config.mk flow/route.mk flow/eco.tcl flow/route_steps.tcl flow/fastroute.tcl constraints/func.sdc
+ECO_INPUTS := flow/config.mk flow/route.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_record.tcl flow/route_steps.tcl flow/fastroute.tcl constraints/func.sdc
 FINISH_INPUTS := flow/config.mk flow/route.mk flow/pre_final_report.tcl
 
 .PHONY: platform synth floorplan place cts grt grt-screens route eco finish views views-check test-views-check place-image final-image check-floorplan \
@@ -149,13 +149,20 @@ $(FLOW)/routed.odb: $(FLOW)/route_first.odb $(STAMPS)/route.sum
 	cp $(RESULTS)/5_route.odb $@
 
 # The ECO repairs timing and slew on the routed database from its own extraction, routes the
-# changed nets again and writes its record (eco.rpt: slack at both corners before and after,
-# cells added and resized, nets routed again). The GDS is made from its database.
+# changed nets again in a session of its own and writes its record (eco.rpt: slack at both
+# corners before and after, cells added and resized, nets routed again). The GDS is made from
+# its database.
+eco_extract = $(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(abspath flow/eco_extract.tcl) \
+    RUN_LOG_NAME_STEM=5_4_eco_extract_$(2) DBF_ECO_DB=$(1) DBF_ECO_LABEL=$(2) run
+
 $(FLOW)/eco.odb: $(FLOW)/routed.odb $(STAMPS)/eco.sum
 	rm -f $(ROUTE_STOP_FILE)
 	cp $(FLOW)/routed.odb $(RESULTS)/5_route.odb
+	$(call eco_extract,5_route.odb,before)
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) DONT_USE_CELLS="$(DONT_USE)" \
-	    RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
+	    RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route run
+	$(call eco_extract,5_4_eco.odb,after)
 	cp $(RESULTS)/5_4_eco.odb $@
 
 $(RESULTS)/6_final.gds: $(FLOW)/eco.odb $(STAMPS)/finish.sum
@@ -198,7 +205,7 @@ place-image: $(FLOW)/placed.odb
 
 final-image: $(RESULTS)/6_final.gds
 	klayout -zz -r flow/layout_image.py -rd lefs="$(IMAGE_LEFS)" -rd design=$(RESULTS)/6_final.def -rd image=runs/route.png \
-	    -rd layers="M4.OBS M5 M6 M7"
+	    -rd style=final
 
 check-floorplan: $(FLOW)/placed.odb
 	FLOORPLAN_DB=$(FLOW)/placed.odb openroad -exit -no_init scripts/check_floorplan.tcl

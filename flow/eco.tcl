@@ -10,31 +10,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The extraction ran in a session of its own (eco_extract.tcl), since extract_parasitics
+# rewrites every routed wire of the database that it runs on. On R18's block the router's first
+# sweep then found 3,065,341 markers by 30% of the die, and none by that point on the same
+# database without it.
 set spef [file join $::env(OBJECTS_DIR) 5_4_eco_before.spef]
-write_spef $spef
 foreach scene {slow fast} {
     read_spef -corner $scene $spef
 }
-# The record of the ECO: slack at each corner before and after, cells added and resized, nets
-# routed again.
-set ::dbf_eco_record [file join $::env(REPORTS_DIR) eco.rpt]
-proc eco_note {text} {
-    set file [open $::dbf_eco_record a]
-    puts $file $text
-    close $file
-}
-proc eco_slack {label} {
-    foreach corner {slow fast} {
-        foreach delay {max min} {
-            eco_note "$label, $corner corner, [expr {$delay eq "max" ? "setup" : "hold"}]:"
-            report_checks -path_delay $delay -scenes $corner -format slack_only -digits 1 >> $::dbf_eco_record
-        }
-    }
-}
-file delete $::dbf_eco_record
-eco_slack "before"
+source [file join [file dirname [info script]] eco_record.tcl]
 puts "eco: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -224,30 +208,9 @@ utl::info FLW 981 "[dict size $changed] nets changed, $cleared routed nets clear
 eco_note "cells added $added, resized $resized, moved only $moved; nets changed [dict size $changed], of them routed before and cleared $cleared"
 global_route -end_incremental
 
-# FILL AND ROUTE
+# FILL
+# The router runs in a session of its own (eco_route.tcl) on the database written here.
 filler_placement $::env(FILL_CELLS)
 global_connect
-source [file join [file dirname [info script]] route_steps.tcl]
-detailed_route -single_step_dr \
-    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log \
-    -or_seed $::env(OR_SEED) \
-    -verbose 1
-route_steps $::env(DETAILED_ROUTE_END_ITERATION)
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-}
-report_design_area
-eco_note "routed again: [drt::detailed_route_num_drvs] router markers left"
-
-# SLACK AFTER
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(OBJECTS_DIR) 5_4_eco_after.spef]
-write_spef $spef
-foreach scene {slow fast} {
-    read_spef -corner $scene $spef
-}
-eco_slack "after"
-puts [exec cat $::dbf_eco_record]
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
