@@ -45,7 +45,7 @@ CTS_INPUTS := flow/config.mk flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow
 GRT_INPUTS := flow/config.mk flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
 ROUTE_FIRST_INPUTS := flow/config.mk flow/route.mk flow/pre_detail_route.tcl
 ROUTE_INPUTS := $(ROUTE_FIRST_INPUTS) flow/route_continue.tcl flow/route_steps.tcl
-ECO_INPUTS := flow/config.mk flow/route.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_record.tcl flow/route_steps.tcl flow/fastroute.tcl constraints/func.sdc
+ECO_INPUTS := flow/config.mk flow/route.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_unblock.tcl flow/eco_record.tcl flow/route_steps.tcl flow/fastroute.tcl constraints/func.sdc
 FINISH_INPUTS := flow/config.mk flow/route.mk flow/pre_final_report.tcl
 
 .PHONY: platform synth floorplan place cts grt grt-screens route eco finish views views-check test-views-check place-image final-image check-floorplan \
@@ -150,8 +150,10 @@ $(FLOW)/routed.odb: $(FLOW)/route_first.odb $(STAMPS)/route.sum
 
 # The ECO repairs timing and slew on the routed database from its own extraction, routes the
 # changed nets again in a session of its own and writes its record (eco.rpt: slack at both
-# corners before and after, cells added and resized, nets routed again). The GDS is made from
-# its database.
+# corners before and after, cells added and resized, nets routed again). The router can stop on
+# a pin without an access point (DRT-1231) on a net that the ECO did not touch; that net's wire
+# is then cleared and routing starts again, up to four attempts. The GDS is made from its
+# database.
 eco_extract = $(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(abspath flow/eco_extract.tcl) \
     RUN_LOG_NAME_STEM=5_4_eco_extract_$(2) DBF_ECO_DB=$(1) DBF_ECO_LABEL=$(2) run
 
@@ -160,8 +162,14 @@ $(FLOW)/eco.odb: $(FLOW)/routed.odb $(STAMPS)/eco.sum
 	cp $(FLOW)/routed.odb $(RESULTS)/5_route.odb
 	$(call eco_extract,5_route.odb,before)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) DONT_USE_CELLS="$(DONT_USE)" \
-	    RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route run
+	rm -f $(RESULTS)/5_4_eco.odb
+	for attempt in 1 2 3 4; do \
+	    $(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) DONT_USE_CELLS="$(DONT_USE)" \
+	        RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route run && break; \
+	    $(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(abspath flow/eco_unblock.tcl) \
+	        RUN_LOG_NAME_STEM=5_4_eco_unblock_$$attempt run || exit 1; \
+	done
+	test -f $(RESULTS)/5_4_eco.odb
 	$(call eco_extract,5_4_eco.odb,after)
 	cp $(RESULTS)/5_4_eco.odb $@
 
