@@ -420,7 +420,8 @@ if {$access_failed} {
 # PORT ARCS
 # Every stream and scan port must carry an arc from clk at both corners in both copies. rst_n has
 # setup only, since its hold is a false path in func, and out_type[0] none, since the block ties
-# it low (the types in use are 0 and 2).
+# it low (the types in use are 0 and 2). Each scan_out is gated by scan_en, which func holds at
+# 0, so it has none either.
 set channel [open [file join $views dbf_func_slow.sdc]]
 set written_sdc [read $channel]
 close $channel
@@ -439,7 +440,7 @@ set timed 0
 foreach corner {slow fast} {
     foreach {instance prefix} $copies {
         foreach name [concat $input_group $output_group $south_group] {
-            if {$name in {clk scan_en out_type[0]}} {
+            if {$name in {clk scan_en out_type[0]} || [string match scan_out* $name]} {
                 continue
             }
             set top [expr {$name eq "rst_n" ? "rst_n" : "${prefix}_$name"}]

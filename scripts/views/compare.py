@@ -11,8 +11,10 @@ import sys
 # from the models' single arc for early and late.
 TOLERANCE = 70.0
 ACCURACY = 40.0
-# out_type[0] is tied low, since the types in use are 0 and 2, so it has no arc.
+# out_type[0] is tied low, since the types in use are 0 and 2, so it has no arc. In func each
+# scan_out is the AND of its chain's end with scan_en, which func holds at 0.
 CONSTANT_PORTS = {"out_type[0]"}
+FUNC_CONSTANT_PORTS = {"scan_out[%d]" % chain for chain in range(8)}
 FLAGS = {"in_line_end": "input flags", "in_stripe_start": "input flags", "in_stripe_end": "input flags",
          "out_line_end": "output flags", "out_stripe_start": "output flags", "out_stripe_end": "output flags"}
 ORDER = ["in_data", "in_type", "input flags", "in_valid", "out_ready", "in_ready", "out_data", "out_type",
@@ -74,6 +76,7 @@ def compare(block_path, model_path, tolerance, accuracy):
         if block_header[key] != model_header[key]:
             raise CheckError("the block and model tables differ in %s" % key)
 
+    constant = CONSTANT_PORTS | (FUNC_CONSTANT_PORTS if block_header["mode"] == "func" else set())
     worst = {}
     misses = {}
 
@@ -92,7 +95,7 @@ def compare(block_path, model_path, tolerance, accuracy):
             miss("unlisted", port, delay)
             continue
         if signed["slack"] is None:
-            if signed["budget"] and port not in CONSTANT_PORTS:
+            if signed["budget"] and port not in constant:
                 miss("untimed", port, delay)
             if mine["slack"] is not None:
                 miss("model only", port, delay)
