@@ -7,12 +7,16 @@ to place them, to connect their supply and clock, and to sign off the paths
 around them. The port behaviour is in the DBF interface notes and the function
 in the DBF debanding filter specification.
 
-Every figure names its run. The layout and the hand-off views are those of run
-R15. The sign-off figures are from run R16, the whole sign-off of R15's layout,
-which ended in SIGNOFF FAIL with four open misses (hold at FF, slew at SS,
-clock-pin slew at TT and static drop). Figures marked "read-back" were measured
-on R15's views by the read-back scripts (``scripts/views/run.sh``), recorded in
-the run record "R15 views: read-back as a chip team would".
+Every figure names its run. The layout is R18's final database (before the
+ECO), which is R18's routed block taken to GDS without the routed-database ECO,
+and the hand-off views are R18's views, written from it. Figures marked "R18
+read-back" were measured on R18's views by the read-back scripts
+(``scripts/views/run.sh``), recorded in the run record "R18 views: read-back as
+a chip team would", and the Vt mix is from the run record "Vt mix of R18's final
+database". Run R21 is the whole sign-off of the same GDS, and run R20 its
+earlier sign-off of static drop, power, clocks, electrical checks and slack,
+with the same figures. Per-Vt leakage is still that of run R16, the whole
+sign-off of R15's layout.
 
 Views
 -----
@@ -35,8 +39,7 @@ corner and mode:
    * - ``dbf_slow.lib``, ``dbf_fast.lib``
      - timing models in ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    * - ``dbf_shift_slow.lib``
-     - timing model in ``shift`` at SS, written from the next ``make views`` on
-       (R15's views do not have it)
+     - timing model in ``shift`` at SS
    * - ``dbf_func_slow.sdc``, ``dbf_func_fast.sdc``, ``dbf_shift_slow.sdc``
      - the SDC of each session as the tool wrote it
 
@@ -56,13 +59,13 @@ Outline and pins
      - run
    * - outline (die)
      - 259.20 x 274.32 um, origin at the lower left
-     - R15
+     - R18 read-back
    * - core
      - 254.88 x 270.00 um, 2.16 um inside each edge
-     - R15
+     - R18 final database
    * - LEF class
      - ``BLOCK``, both copies placed ``R0``
-     - R15
+     - R18 read-back
 
 Every signal pin is a 0.192 um deep, 0.024 um wide shape on the edge, on the
 kit's M4 or M5 track (0.012 um plus a multiple of 0.048 um from the block's
@@ -94,11 +97,11 @@ origin).
 We place each copy with its origin on a multiple of 0.048 um in both axes, so
 that its pins sit on the chip's M4 and M5 tracks. OpenROAD's detailed router
 finds a planar access point on every pin of both copies placed this way
-(read-back, 433 points, none missing).
+(R18 read-back, 433 points, none missing).
 
 The abstract obstructs M1 to M9 and the Vt layers over (0, 0) to
-(257.04, 273.259) um. The strips outside it (2.16 um on the east, 1.06 um on
-the north) hold no metal in the GDS (read-back). Nothing of the chip may be
+(257.04, 274.067) um. The strips outside it (2.16 um on the east, 0.253 um on
+the north) hold no metal in the GDS (R18 read-back). Nothing of the chip may be
 routed over the block.
 
 Power
@@ -116,10 +119,10 @@ from y = 2.151 to 272.169 um:
      - run
    * - VSS
      - 3.36 + 21.6 k
-     - R15
+     - R18 read-back
    * - VDD
      - 6.56 + 21.6 k
-     - R15
+     - R18 read-back
 
 Inside the block the rails are on M1 and M2 and the straps on M5, M6, M7, M8
 (east-west, 1.6 um at 21.6 um) and M9. The chip's grid meets the block only on
@@ -137,9 +140,10 @@ M9, so we require:
   obstruction, though the GDS has no M9 there. This has not been tried in a
   chip run.
 
-The supply budget is 3% static drop on each rail. The block alone uses more
-than all of it, so none is left for the chip's grid until the block's own drop
-is repaired:
+The supply budget is 3% static drop on each rail. The block's own drop, with
+ideal supplies on its M9 pins, leaves the rest of the budget to the chip's grid
+between the supplies and those pins. The ECO does not change the grid, so these
+figures hold for the block after the ECO too:
 
 .. list-table::
    :header-rows: 1
@@ -150,17 +154,23 @@ is repaired:
      - VSS
      - run
    * - static drop, ideal supplies on the M9 pins
-     - 5.9% (41.4 mV)
-     - 6.1% (43.0 mV)
-     - R16
+     - 1.53% (10.7 mV)
+     - 1.17% (8.18 mV)
+     - R20
    * - place of the worst drop
-     - luma bank 0 macro
-     - luma bank 1 macro
-     - R16
+     - quarter chroma macro
+     - quarter chroma macro
+     - R20
+   * - left to the chip's grid
+     - 1.47%
+     - 1.83%
+     - R20
 
-Power on the workload is 62.1 mW at TT, of which 31.9 mW is the macros' power
-from the specification's figure (R16). Both drop and power rest on that macro
-figure and are estimates.
+The worst drop on both rails is at the macro of
+``u_line_store.u_bank_controller.u_quarter_chroma``, near the block's north-east
+corner. Power on the workload is 63.1 mW at TT, of which 31.9 mW is the
+macros' power from the specification's figure (R20). Both drop and power rest
+on that macro figure and are estimates.
 
 Clock
 -----
@@ -176,28 +186,28 @@ mode ``shift`` at 10 ns (100 MHz). The two never run together.
      - SS
      - TT
      - FF
-   * - mean arrival at the registers (R16)
-     - 573.5
-     - 411.9
-     - 319.9
-   * - earliest and latest register, with derates (read-back)
-     - 438.2, 673.2
+   * - mean arrival at the registers (R20)
+     - 594.9
+     - 426.9
+     - 330.9
+   * - earliest and latest register, with derates (R18 read-back)
+     - 423.7, 742.9
      - not measured
-     - 255.2, 397.8
+     - 247.5, 434.9
    * - earliest and latest register, without derates, as in the models
-       (read-back)
-     - 461.2, 641.1
+       (R18 read-back)
+     - 446.0, 707.5
      - not measured
-     - 268.6, 378.8
-   * - port registers from the mean, worst (R16, limit 58.8)
-     - 37.0
-     - 31.0
-     - 30.8
+     - 260.6, 414.2
+   * - port registers from the mean, worst (R20, limit 58.8)
+     - 39.4
+     - 25.4
+     - 18.0
 
 The models carry the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``. The chip balances the flops that talk to
 the block to the block's mean arrival, since the port budgets count from it.
-The ``clk`` pin load is 12.3 fF in the slow model.
+The ``clk`` pin load is 12.2 fF in the slow model (R18 read-back).
 
 Port budgets
 ------------
@@ -241,16 +251,17 @@ uncertainty is 35 ps and hold uncertainty 8 ps. In mode ``shift`` every stream
 and scan port has 4000 ps. ``rst_n`` is bounded to 1 ns from the pin and has
 no hold check. ``out_type[0]`` is tied low, since the types in use are 0 and 2.
 
-Within these budgets R16 leaves 279.7 ps at ``in_ready`` for setup at SS and
-48.2 ps at ``scan_out[3]`` for hold at FF.
+Within these budgets R20 leaves 294.9 ps at ``in_ready`` for setup at SS and
+45.2 ps at ``out_data[26]`` for hold at FF. In ``func`` every ``scan_out`` is
+held low by its gate and has no path.
 
 Timing models
 -------------
 
 The chip times the copies with the Liberty models. Their figures at the ports,
 counted from the clock edge at ``clk`` with 10 fF on each output, and the
-block's own figures from its netlist and parasitics (read-back, worst port of
-each group):
+block's own figures from its netlist and parasitics (R18 read-back, worst port
+of each group):
 
 .. list-table::
    :header-rows: 1
@@ -263,69 +274,73 @@ each group):
      - block FF
      - run
    * - ``in_data`` setup, hold
-     - -246.9, 372.9
-     - -206.6, 412.7
-     - -177.2, 238.9
-     - -154.9, 261.2
-     - R15 read-back
+     - -282.5, 390.5
+     - -241.1, 430.9
+     - -184.1, 241.0
+     - -162.2, 263.2
+     - R18 read-back
    * - ``in_valid`` setup, hold
-     - -96.8, 413.2
-     - -63.2, 448.4
-     - -100.8, 249.8
-     - -81.9, 268.7
-     - R15 read-back
+     - -69.8, 423.9
+     - -31.0, 461.7
+     - -70.6, 257.3
+     - -49.2, 277.8
+     - R18 read-back
    * - ``out_ready`` setup, hold
-     - -90.0, 395.4
-     - -55.7, 432.3
-     - -88.8, 240.6
-     - -69.8, 261.4
-     - R15 read-back
+     - -150.2, 454.3
+     - -118.9, 489.3
+     - -115.5, 266.8
+     - -98.0, 286.4
+     - R18 read-back
    * - ``in_ready`` clock to output, late and early
-     - 808.6, 805.6
-     - 850.4, 741.3
-     - 426.4, 424.8
-     - 449.1, 392.1
-     - R15 read-back
+     - 816.0, 809.0
+     - 857.4, 745.5
+     - 434.9, 433.4
+     - 457.2, 400.2
+     - R18 read-back
    * - ``out_valid`` clock to output, late and early
-     - 804.7, 796.3
-     - 849.5, 736.7
-     - 435.0, 432.2
-     - 463.4, 405.0
-     - R15 read-back
+     - 804.3, 793.8
+     - 849.2, 736.0
+     - 433.7, 430.9
+     - 462.3, 404.8
+     - R18 read-back
    * - ``out_data`` clock to output, late and early
-     - 804.4, 768.7
-     - 846.9, 703.3
-     - 402.1, 413.0
-     - 428.2, 379.3
-     - R15 read-back
+     - 793.2, 792.2
+     - 835.3, 729.8
+     - 406.2, 392.0
+     - 432.4, 359.7
+     - R18 read-back
 
 The models are written without the block's derates (5% on cells and wires, 10%
 on the macros) and with one arc for early and late. Against the block's
-signed-off timing they are optimistic by up to 65.4 ps at SS and 33.6 ps at FF,
-worst on the early clock-to-output arcs (read-back). Without derates the block
-and the models agree to 0.0 ps on setup and hold and to 29.9 ps on clock to
-output. We therefore ask the chip to keep 70 ps of margin at SS and 35 ps at
-FF on every path that ends or starts at a copy, or to time the copies flat from
-``dbf.v`` and ``dbf.spef``. No port path of the block touches a macro, so these
-figures do not rest on the macros' typical-only timing.
+signed-off timing they are optimistic by up to 63.5 ps at SS and 33.2 ps at FF,
+worst on the early clock-to-output arc of ``in_ready`` (R18 read-back). Without
+derates the block and the models agree to 0.0 ps on setup and hold and to
+27.6 ps on clock to output. We therefore ask the chip to keep 70 ps of margin at
+SS and 35 ps at FF on every path that ends or starts at a copy, or to time the
+copies flat from ``dbf.v`` and ``dbf.spef``. No port path of the block touches
+a macro, so these figures do not rest on the macros' typical-only timing.
 
 Further points for a chip run:
 
-* Each output pin of the models has a capacitance (up to 8.8 fF at
-  ``out_data[1]``, 6.0 fF at ``out_valid``) that OpenSTA adds to the outside
+* Each output pin of the models has a capacitance (up to 9.8 fF at
+  ``out_data[1]``, 6.3 fF at ``out_valid``) that OpenSTA adds to the outside
   load.
 * VDD and VSS appear as input pins, not as supply pins.
 * The models carry no power and no slew or load limits, so chip power and
   electrical checks need the block's netlist and parasitics.
 * Both func models name their library ``dbf``, so OpenSTA warns (STA-1140) when
   one run reads both corners. The shift model is library ``dbf_shift_slow``.
-* Written from R15's database, the shift model has arcs at ``in_valid``,
-  ``out_ready``, ``in_ready``, ``out_type[1]``, the output flags and
-  ``out_valid`` only, and none at ``scan_in`` or ``scan_out``. With ``scan_en``
-  held at 1, OpenSTA keeps only the falling CLK to GCLK arc of
-  ICGx1_ASAP7_75t_R, so every flop behind a clock gate loses its clock edge
-  (OpenSTA's ``check_setup`` finds 57,058 unconstrained endpoints on R15's
-  netlist in ``shift``). Scan port timing in ``shift`` is therefore not
+* The func models have no arc at ``scan_out``. With ``scan_en`` held at 0,
+  OpenSTA carries the constant through the AND gates ahead of the
+  ``scan_out`` buffers (see Scan) to the ports (R18 read-back).
+* The shift model has arcs at ``in_valid``, ``out_ready``, ``in_ready``,
+  ``out_type[1]``, the output flags and ``out_valid`` only, equal to the slow
+  func model's, and none at ``in_data``, ``in_type``, the input flags,
+  ``out_data``, ``scan_in`` or ``scan_out``. With ``scan_en`` held at 1,
+  OpenSTA disables the CLK to GCLK arcs of all 843 ICGx1_ASAP7_75t_R clock
+  gates as constant, so every flop behind a clock gate loses its clock edge
+  (OpenSTA's ``check_setup`` finds 57,058 unconstrained endpoints on R18's
+  final netlist in ``shift``). Scan port timing in ``shift`` is therefore not
   covered by the views yet.
 
 Reset
@@ -357,54 +372,57 @@ length returns its input inverted.
    * - 0, 1, 2
      - 5,001
      - inverted
-     - R16 (R15 netlist)
+     - R21 own checks (R18 final netlist)
    * - 3 to 7
      - 5,000
      - not inverted
-     - R16 (R15 netlist)
+     - R21 own checks (R18 final netlist)
 
-The scan shift simulation of R16 passed all eight chains in 5,097 shift cycles.
+The scan shift simulation passed all eight chains on R18's final netlist (R21
+own checks).
 
 Outside shift each ``scan_out`` should stay low. The flow inserts an AND with
 ``scan_en`` ahead of each ``scan_out`` port buffer at scan stitching, from
-commit 624e793 on. R15's layout is older and has no such gate, so its
-``scan_out`` pins follow the last flip-flop of each chain and are unknown after
-reset (R16 four-state run).
+commit 624e793 on, and R18's final netlist holds all eight gates
+(``scan_out_gate_0`` to ``scan_out_gate_7``). In the four-state run on that
+netlist every ``scan_out`` is known and low from reset on (R21 own checks).
 
 Vt mix and leakage
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 20 22 24
 
    * - cells
      - count
      - leakage at TT
      - run
    * - RVT
-     - 133,820 (94.5%)
+     - 135,125 (94.5%)
      - 24.4 uW
-     - R15 netlist, R16 power
+     - count R18 final database, leakage R16
    * - LVT
-     - 7,834 (5.5%)
+     - 7,862 (5.5%)
      - 10.3 uW
-     - R15 netlist, R16 power
+     - count R18 final database, leakage R16
    * - SLVT
      - 0
      - none
-     - R15 netlist
+     - R18 final database
    * - SRAM macros (7 of 256x128, 1 of 256x64)
      - 8
      - 1,031 uW, typical model only (estimate)
-     - R16 power
+     - count R18 final database, leakage R16
    * - block
      -
      - 1.066 mW
-     - R16 power
+     - R20 power
 
-The standard-cell leakage includes the tap, fill and decap cells. The counts are of
-the netlist's logic cells.
+The counts are of the logic cells of R18's final database, with its 9,536 tap,
+85,558 fill and 129,831 decap cells counted apart. The standard-cell leakage
+includes the tap, fill and decap cells. Its split by Vt and the macros' share
+were reported for R15's layout (R16) only.
 
 Layers
 ------
@@ -441,12 +459,16 @@ From a clean checkout:
 Open points
 -----------
 
-* The block's own static drop is over the whole 3% budget (R16).
-* Hold at FF misses by 6.9 ps on 25 endpoints inside the block, 181 pins
-  exceed the slew limit at SS and 50 clock pins exceed 60 ps at TT (R16). The
-  ECO stage that repairs hold and slew has not run to a GDS.
-* The models are optimistic by up to 65.4 ps (read-back), and the shift model
-  lacks the scan ports.
+* The ECO that repairs setup, hold, slew and clock-pin slew has not finished,
+  so R18's final database (before the ECO) and R18's views still carry R20's
+  misses: setup -13.9 ps on one endpoint at SS, hold -16.1 ps on 20 endpoints
+  at FF, 19 pins over the slew limit at SS and 10 clock pins over 60 ps at TT.
+* The read-back of R18's views ends on 5 passed and 1 failed, once the func
+  checks treat the gated ``scan_out`` as constant. The shift model lacks the
+  data buses and the scan ports.
+* The models are optimistic by up to 63.5 ps at SS and 33.2 ps at FF (R18
+  read-back), within the margin that we ask of the chip but only 1.8 ps under
+  it at FF.
 * No chip-level run has read the views. The M9 joining at the block's edges,
   orientations other than ``R0`` and abutment of the two copies are not
   checked.

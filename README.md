@@ -7,7 +7,7 @@ with error feedback and dither, and returns it on a second stream with a
 statistics packet after each stripe. It is one flat hardened block, `dbf`, in
 ASAP7 with RVT and LVT cells only, clocked at 850 MHz, with eight SRAM macros.
 
-![Placed layout of run R08: logic west, the macro wall east with its corridor](runs/place.png)
+![Routed layout of run R18: logic west, the eight SRAM macros east in four columns with the channels and the corridor between them](runs/route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 [doc/interface.rst](doc/interface.rst) and the review of the plan
@@ -16,47 +16,48 @@ The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 
 ## Status
 
-The design is **not signed off**. The last complete layout is R15's, routed to
-GDS with no router violation, and its whole sign-off (run R16) ended in
-SIGNOFF FAIL on four classes: hold at FF (-6.9 ps on 25 endpoints), slew at SS
-(181 pins), clock-pin slew at TT (50 pins over 60 ps) and static IR drop (5.9%
-and 6.1% against 3%). Each class has since been traced to its cause and fixed
-in the stage that makes it, and the block has been rebuilt with the fixes up
-to global route (run R18): no overflow, a drop estimate of 1.52% and 1.14% at
-the typical corner, every SRAM input at least 28.8 ps of hold at FF, 10 clock
-pins over 60 ps at TT on two leaves, and `scan_out` known and low after reset.
-R18's detailed routing reached 0 router markers and 0 antenna violations
-(12,005 markers after the first pass, then 10,066, 336, 22, 3, 3 and 0 in the
-stepped second pass, 3 h 36 min in all beside other runs). The ECO, the GDS
-and the whole sign-off of R18 have not run yet. There is one level, so the flat timing of `dbf`
-is the level's own timing.
+The design is **not signed off**. The latest complete layout is R18's, routed
+with no router violation and taken to GDS without its routed-database ECO. Its
+whole sign-off (run R21) ends in SIGNOFF FAIL on four classes: hold at FF
+(-16.1 ps on 20 endpoints), setup at SS (-13.9 ps on one endpoint), slew at SS
+(19 pins) and clock-pin slew at TT (10 pins, worst 65.1 ps). Static IR drop,
+R16's worst class, now passes at 1.53% and 1.17%, and `scan_out` is known and
+low after reset on the final netlist. The ECO that repairs the four remaining
+classes (run R19) reads the same figures as the sign-off from its own
+extraction and makes its edits (287 hold buffers, 14 slew buffers, one cell to
+LVT, three clock leaves split), but its router stopped twice on pins without an
+access point on nets that it had not touched (DRT-1231), and its third attempt
+was stopped for time at 40% of its first sweep. There is one level, so the flat
+timing of `dbf` is the level's own timing.
 
 Each figure names its run. Runs R14 to R16 use the RTL of commit 02eafd8 with
 the flow of commit 973fb84 (R15's second routing pass ran the step schedule of
 commit 686689c), and R16 is the sign-off of R15's GDS. R17 measured the
 router's memory on R14's global-route database. R18 uses the same RTL with the
-flow of commit 24577b2. Bench figures are from R16's `bench`, `coverage` and
-`mutants` checks.
+flow of commit 24577b2, R19 is its ECO with the flow of commit b1563a0, and R20
+and R21 are sign-offs of R18's GDS before the ECO (R21 whole, with
+`--record`, from the files of commit b1563a0). Bench figures are from R21's `bench`,
+`coverage` and `mutants` checks.
 
 | target | required | measured | source |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, func | 1.176 ns, setup slack >= 0 | +0.7 ps after routing, at sign-off's extraction (R16); met at global route (R18) | R16, R18 |
-| hold at FF, func and shift | slack >= 0 | -6.9 ps on 25 of 81,724 endpoints (R16); -7.8 ps on 5 register endpoints in func at global route, every SRAM input at least +28.8 ps (R18) | R16, R18 |
-| input throughput, back-to-back stripes | `luma_per_cycle` >= 2.0 | 2.0000 | R16 `bench` (`test=workload`) |
-| longest line pass | <= 128 cycles (113 in the specification) | 113 | R16 `bench` (`test=workload`) |
-| function against the model | all bench runs pass | 12 of 12 | R16 `bench` |
-| coverage | 90% of lines and branches | 100% and 100% | R16 `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors proved unable to reach the ports | R16 `mutants`, `formal/read_path.sby` |
-| size | 128,000 cells (the locked limit, corrected from the statement of work's estimate of 50,000) | 127,320 cells after synthesis, 142,984 at global route | R14, R18 |
-| die area | at most 71,104 um2 | 71,104 um2 (259.20 x 274.32 um), core 254.88 x 270.00 um | R18 |
-| no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none), 94.5% RVT in the GDS (R15) and at global route (R18) | R16 own checks, R18 |
-| routing, DRC, LVS | clean | 0 router violations, 0 deck rules over the stock blocks, 0 shorts and 0 opens | R16 |
-| clock-pin slew at TT | <= 60 ps | 50 of 40,003 pins over, worst 122.0 ps, after routing (R16); 10 of 40,011 over, worst 66.8 ps, at global route (R18) | R16, R18 |
-| slew at every corner | Liberty's and the SDC's limits | 181 pins over 320 ps at SS, worst 374 ps (R16); repaired 20% inside the limit in both modes at global route (R18) | R16, R18 |
-| static IR drop | <= 3% per rail | 5.9% on VDD, 6.1% on VSS, at the luma bank macros (R16); estimate 1.52% and 1.14% (R18) | R16, R18 |
-| power on the workload | recorded | 62.1 mW at TT, with the macros' power from the specification | R16 |
-| scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops (R16); four-state run passes on R18's global-route netlist | R16, R18 |
-| sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, ir, clocks open | R16 |
+| core clock at SS 0.63 V 100 C, func | 1.176 ns, setup slack >= 0 | -13.9 ps on 1 of 81,887 endpoints; the ECO recovers +6.2 ps on it with one LVT swap (R19, not routed) | R21 |
+| hold at FF, func and shift | slack >= 0 | -16.1 ps on 20 of 81,886 endpoints, into luma bank 1's write-data registers; every SRAM input met (R16 missed 25 of them) | R21 |
+| input throughput, back-to-back stripes | `luma_per_cycle` >= 2.0 | 2.0000 | R21 `bench` (`test=workload`) |
+| longest line pass | <= 128 cycles (113 in the specification) | 113 | R21 `bench` (`test=workload`) |
+| function against the model | all bench runs pass | 12 of 12; gate-level runs on the synthesized and final netlists pass | R21 `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 100% and 100% | R21 `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors proved unable to reach the ports | R21 `mutants`, `formal/read_path.sby` |
+| size | 128,000 cells (the locked limit, corrected from the statement of work's estimate of 50,000) | 127,320 cells after synthesis, 142,987 logic cells in the GDS | R14, R18 |
+| die area | at most 71,104 um2 | 71,104 um2 (259.20 x 274.32 um), core 254.88 x 270.00 um | R21 |
+| no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none), 94.5% RVT of logic cells in the final database and the GDS | R18 Vt-mix report |
+| routing, DRC, LVS | clean | 0 rule violations, 0 shorts, 0 opens of 140,649 signal nets; DRC deck clean over 258 rules; LVS 0 shorts, 0 opens; 1.57 m of wire | R21 |
+| clock-pin slew at TT | <= 60 ps | 10 of 40,003 pins over, worst 65.1 ps (R16: 50, worst 122.0 ps) | R21 |
+| slew at every corner | Liberty's and the SDC's limits | 19 pins over 320 ps at SS, worst 387 ps, on chroma bank 0's read-data nets (R16: 181) | R21 |
+| static IR drop | <= 3% per rail | 1.53% on VDD (10.7 mV), 1.17% on VSS (8.18 mV), at the quarter chroma macro (R16: 5.9% and 6.1%) | R21, R20 |
+| power on the workload | recorded | 63.1 mW at TT, with the macros' power from the specification | R21 |
+| scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops; four-state run passes with `scan_out` low | R21 own checks |
+| sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks open | R21 |
 
 ## RTL freeze
 
@@ -92,67 +93,78 @@ Closed:
   at `RADIUS` 6 and 9, and of the pass sequencer for every stream at both
   radii. The luma stream's proofs run on Z3, which finishes the one at
   `RADIUS` 9 in about 12 minutes where Yices did not finish in 30.
-- Detailed routing to zero router violations, fill and a GDS with the fakeram
-  macros as black boxes (run R15, [runs/route.png](runs/route.png)).
-- Whole sign-off in both modes at every corner on R15's GDS (run R16), with
-  `runs/signoff.csv` written by `--record`: routing, drc, lvs and the RTL
-  comparison pass.
-- Causes of R16's four open classes, each fixed in its stage and judged at
-  global route (runs R16 and R18): M6 strap pairs over each macro joining the
-  wall's M5 straps to M7, on the same tracks as the channels' pairs; the AND
-  with `scan_en` ahead of each `scan_out` at scan stitching; clock gates split
-  by location and smaller leaf clusters; the SRAM clock lead set at FF and the
-  macro inputs' hold repaired at global route with a 30 ps margin; slew
-  repaired inside the limit and again at global route with `scan_en` free.
-- The routed-database ECO (`make eco`) is in the chain from `route` to the
-  GDS. It repairs slew and timing from its own extraction, splits clock leaves
-  over 60 ps at SS, and writes `eco.rpt` with the slack at both corners before
-  and after and the cells and nets it changed.
-- Own checks: the scan shift simulation of all eight chains in Verilator, the
-  four-state reset run, the Vt-mix report (now with LVT by unit,
-  [runs/vt_mix_r15.rst](runs/vt_mix_r15.rst)), the floorplan and scan check
-  (which fails on a moved macro, a long M6 strap over a macro, missing M6
-  joints, an ungated `scan_out` and a wrong top layer), the clock-leaf screen
-  and the drop estimate, each seen failing on a bad input.
-- Hand-off views of R15's layout (`make views`) and their read-back as a chip
-  team would (`make views-check`, record
-  [runs/views_r15_readback.rst](runs/views_r15_readback.rst)): abstract, GDS
-  and func models pass. The views are written again from the final database
-  by `make signoff`, with a shift model from now on.
+- Static IR drop (R16's worst class): M6 strap pairs over each macro join the
+  wall's M5 straps to M7. Sign-off reads 1.53% and 1.17% (R20, R21), as the
+  flow's own estimate at global route had (R18).
+- `scan_out` after reset: the AND with `scan_en` ahead of each `scan_out` at
+  scan stitching; the four-state run passes on the final netlist (R21 own
+  checks).
+- Hold at the SRAM inputs: the lead set at FF and the macro inputs repaired at
+  global route with a 30 ps margin. No macro input misses hold at any corner
+  (R21).
+- Whole sign-off of R18's GDS before the ECO (run R21), with
+  `runs/signoff.csv` written by `--record`: 24 checks pass, among them
+  routing, drc, lvs, rtl, equiv, gatesim, mutants, crossings, grid, ir and
+  power. Its verdict was SIGNOFF FAIL, on the four open classes and on two
+  stale pending rows (the drop row, under which nothing failed, and no row yet
+  for setup); signoff/pending has been brought up to date since, so the same
+  results would now read SIGNOFF OPEN. That has not been run.
+- Own checks on that final database: scan shift of all eight chains, the
+  four-state reset run, the Vt-mix report
+  ([runs/vt_mix_r18.rst](runs/vt_mix_r18.rst)), the floorplan and scan check
+  and its bad input. Each own check has been seen failing on a bad input.
+- Hand-off views of R18's layout before the ECO and their read-back as a chip
+  team would ([runs/views_r18_readback.rst](runs/views_r18_readback.rst)),
+  with the `shift` model now written.
 - Constraints for `func` and `shift`, platform set-up without SLVT, synthesis,
   scan swap and stitching, floorplan, power grid, placement, clock tree with
-  scan reorder and SRAM clock branches, and global routing with no overflow.
+  scan reorder and SRAM clock branches, global routing with no overflow and
+  detailed routing to zero router violations.
 
 Open (each is listed in [signoff/pending](signoff/pending) where a check sees it):
 
-- R18's ECO, GDS and whole sign-off. The four classes of R16 stay listed with
-  R16's figures until a sign-off of a new GDS reads them again.
+- The ECO on R18's routed block (run R19) has not finished, so the four
+  timing and slew classes stay open with R21's figures. Its first two
+  attempts found that `extract_parasitics` rewrites every routed wire of the
+  database it runs on (the router then saw 3,065,341 markers by 30% of its
+  first sweep), and extraction now runs in a session of its own. Its router
+  then stopped with DRT-1231 on one pin and, after that net was cleared, on
+  three more (all on nets that the ECO did not touch). `make eco` now clears
+  such nets and routes again, up to four attempts; the third attempt was
+  stopped for time with 436 markers at 40% of its first sweep.
+- Hold at FF: -16.1 ps on 20 endpoints into luma bank 1's write-data
+  registers (R21). The ECO adds 287 hold buffers for it.
+- Setup at SS: -13.9 ps on one endpoint in the quarter loader (R21). The ECO
+  recovers it with one cell swapped to LVT.
+- Slew at SS: 19 pins on chroma bank 0's read-data nets, driven straight by
+  the macro's output pins (R21). The ECO buffers them.
+- Clock-pin slew at TT: 10 pins on two leaves, worst 65.1 ps (R21). The ECO
+  splits three leaves.
 - The detailed router needs about 47 GB resident at any thread count (run R17:
   41.0, 41.1 and 42.0 GB at 20% of its first iteration at 2, 4 and 8 threads),
-  because it keeps a whole batch of clip workers until the batch ends. This
-  machine has about 44 GB without swap, so routing runs at 8 threads with about
-  20 GB of swap, and `make signoff` on a machine without swap will stop in
-  detailed routing (`route:memory`).
-- Two leaves still read over 60 ps at TT at global route (R18), left to the
-  ECO's leaf split. The SRAM clock branches chosen at the tree lost up to 50 ps
-  of lead by global route on three macros, so hold at the macro inputs rests
-  on the 931 buffers of the global-route repair.
-- The Liberty models carry no derate and read up to 65 ps optimistic at SS
-  against the block's signed-off timing (read-back of R15's views).
-- CI takes about 31 minutes against the 20-minute aim, an estimate from the
-  times of its parts; the latest rehearsal on a fresh clone with an empty HOME
-  (commit ece077c) passed in 38.5 minutes while the router ran beside it. Its
-  critical path is the flow through placement (synthesis about 9 minutes,
-  placement 19), which runs once; the checks and proofs run beside it and end
-  earlier. No repeated work was found to remove.
-- The plan's double-width clock trunk cannot be drawn in this kit (runs R12 and
-  R13); the trunk has double spacing at the layers' own width.
+  because it keeps a whole batch of clip workers until the batch ends. The
+  ECO's router held 44 to 46 GB (R19). This machine has about 44 GB without
+  swap, so routing runs at 8 threads with swap, and `make signoff` on a
+  machine without swap will stop in detailed routing (`route:memory`).
 - `make signoff` has not run end to end in one invocation, and a run from a
   clean checkout has not been made. The sum of its stages' measured times is
-  about 6 h 30 min: synthesis about 9 min (CI rehearsals), floorplan to global
-  route with its screens 90 min (R18), routing 189 min and finish 18 min (R15),
-  views 4 min, sign-off 77 min and own checks 8 min (R16), plus the ECO, which
-  has not run to its end.
+  about 8 h: synthesis 9 min, floorplan to global route with its screens
+  90 min (R18), routing 189 min (R15), the ECO about 80 min when its router
+  runs through (R19, estimate), finish 18 min, views 4 min, sign-off 77 min
+  (R16) and own checks 10 min (R21). That does not fit the time that one run
+  on this machine has.
+- The views read-back fails on the `shift` model, which has no arcs at
+  `scan_in` and `scan_out` because OpenSTA keeps no rising CLK to GCLK arc in
+  the clock gates with `scan_en` at 1 (R18 read-back). The Liberty models
+  carry no derate and read up to 63.5 ps optimistic at SS.
+- CI takes about 31 minutes against the 20-minute aim; the latest rehearsal
+  on a fresh clone with an empty HOME (commit b1563a0) passed in 32.2 minutes
+  while the ECO's router ran beside it. Its critical path is the flow through
+  placement (synthesis about 9 minutes, placement 19), which runs once; the
+  checks and proofs run beside it and end earlier. No repeated work was found
+  to remove.
+- The plan's double-width clock trunk cannot be drawn in this kit (runs R12 and
+  R13); the trunk has double spacing at the layers' own width.
 
 ## Building and testing
 
