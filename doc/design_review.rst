@@ -125,4 +125,6 @@ change later, low a wrong figure in the plan.
      - Clock gates whose registers spread are split by location, leaf
        clusters are smaller, and every clock pin is read at TT with the global
        route's parasitics before detailed routing, then at sign-off.
-     - clock screen in the global-route record R18, and the whole sign-off
+     - clock screen in the global-route record R18 (10 pins over 60 ps), and
+       the whole sign-off R21 of R18's layout before its ECO (10 pins,
+       worst 65.1 ps, against 50 and 122.0 ps in R16)
