@@ -63,8 +63,18 @@ the same cells and fill as in ``routed.odb``, and its wire and guides were uncha
 writes the ECO database again, and ``make eco`` routes again, up to four attempts. The second
 attempt ran its sweep to 90% (1,303 markers) and stopped on three ``SE`` pins of scan
 flip-flops, on nets of the scan-enable tree that the ECO had not touched either
-(``scan_enable_0_857``, ``_470`` and ``_166``). The third attempt, with those nets cleared, was
-stopped for time at 40% of its sweep with 436 markers, so the ECO has no routed database yet.
+(``scan_enable_0_857``, ``_470`` and ``_166``). With those nets cleared, the third attempt
+was stopped for time at 40% of its sweep with 436 markers, and the fourth, on the same database
+with the machine to itself, ran its whole first sweep without a stop: 1,864 markers after
+50 min, 47.8 GB peak resident. It was stopped for time 7 min into the first repair step, so the
+ECO has no routed database yet.
+
+.. code-block:: text
+
+   Completing 100% with 1658 violations.
+   elapsed time = 00:50:04, memory = 43630.32 (MB).
+   [INFO DRT-0267] cpu time = 03:54:44, elapsed time = 00:50:06, memory = 43818.30 (MB), peak = 47812.98 (MB)
+   [INFO FLW-0974] route steps: step 0, 1864 markers
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +103,10 @@ stopped for time at 40% of its sweep with 436 markers, so the ECO has no routed 
      - four nets cleared
      - 436 markers at 40%
      - stopped for time
+   * - 6
+     - four nets cleared, machine to itself
+     - 1,864 markers after the whole sweep, 47.8 GB
+     - stopped for time in the first repair step
 
 Each sweep took about 40 min to 70 min, longer while sign-off runs shared the machine and the
 router swapped (up to 38 GB of swap). The cause of the missing access points was not found.

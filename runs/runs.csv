@@ -17,6 +17,6 @@ r15,973fb84 (router steps as in 686689c),detailed route and finish,0.0,0.0,-11.4
 r16,686689c (layout of r15),whole sign-off,0.7,0.0,-6.9,,0,26392,"SIGNOFF FAIL on stale pending rows only for rtl, routing, drc and lvs, which pass; hold -6.9 ps at FF on 25 endpoints, 181 slew misses at SS, 50 clock pins over 60 ps, IR drop 5.9% and 6.1%; power 62.1 mW"
 r17,973fb84 (database of r15),detailed route memory,,,,,,,"router memory at 2 and 4 threads to 20% of iteration 0: 41.0 and 41.1 GB, against 42.0 GB at 8 threads (r15); shared, not per thread; stays at 8 threads, listed as route:memory"
 r18,24577b2,global route and detailed route,0.0,0.0,-7.8,0,,26587,"closure fixes: M6 pairs over macros, scan_out gates at stitching, gate split and 16/20 um leaf clusters, SRAM lead at FF, slew margin and both-mode repair, SRAM input hold at 30 ps; no overflow; clock screen 66.8 ps at TT (10 pins over 60); drop estimate 1.52% and 1.14%; detailed route to 0 markers (12005 after the first pass), 1.57 m of wire, 0 antenna"
-r19,b1563a0 (database of r18),routed-database ECO,,,,,,,"edits as planned (287 hold and 14 slew buffers, 1 LVT swap, 3 clock leaves split); extract_parasitics in the same database rewrote every wire and the router saw 3065341 markers by 30%; with extraction apart, the router stopped on DRT-1231 on untouched nets (1 then 3 pins); third routing attempt stopped for time at 40%; no routed database"
+r19,b1563a0 (database of r18),routed-database ECO,,,,,,,"edits as planned (287 hold and 14 slew buffers, 1 LVT swap, 3 clock leaves split); extract_parasitics in the same database rewrote every wire and the router saw 3065341 markers by 30%; with extraction apart, the router stopped on DRT-1231 on untouched nets (1 then 3 pins); last attempt ran its whole first sweep (1864 markers, 47.8 GB) and was stopped for time in the first repair step; no routed database"
 r20,a991968 (layout of r18 without ECO),sign-off of drop power clocks electrical slack,-13.9,-13.9,-16.1,,,26587,"static drop 1.53% and 1.17% (closed); 10 clock pins over 60 ps (worst 65.1); 19 slew pins at SS; setup -13.9 ps on 1 endpoint; hold -16.1 ps at FF on 20; power 63.1 mW"
 r21,b1563a0 (layout of r18 without ECO),whole sign-off,-13.9,-13.9,-16.1,,0,26587,"SIGNOFF FAIL, 24 passed; routing, drc, lvs, rtl, equiv, gatesim, mutants, crossings, ir pass; open: setup, hold, slew, clock-pin slew; own checks: scan shift 8 of 8, four-state passes, floorplan passes"

@@ -26,8 +26,9 @@ low after reset on the final netlist. The ECO that repairs the four remaining
 classes (run R19) reads the same figures as the sign-off from its own
 extraction and makes its edits (287 hold buffers, 14 slew buffers, one cell to
 LVT, three clock leaves split), but its router stopped twice on pins without an
-access point on nets that it had not touched (DRT-1231), and its third attempt
-was stopped for time at 40% of its first sweep. There is one level, so the flat
+access point on nets that it had not touched (DRT-1231). With those nets
+cleared, its last attempt ran the whole first sweep (1,864 markers) and was
+stopped for time in its first repair step. There is one level, so the flat
 timing of `dbf` is the level's own timing.
 
 Each figure names its run. Runs R14 to R16 use the RTL of commit 02eafd8 with
@@ -130,8 +131,9 @@ Open (each is listed in [signoff/pending](signoff/pending) where a check sees it
   first sweep), and extraction now runs in a session of its own. Its router
   then stopped with DRT-1231 on one pin and, after that net was cleared, on
   three more (all on nets that the ECO did not touch). `make eco` now clears
-  such nets and routes again, up to four attempts; the third attempt was
-  stopped for time with 436 markers at 40% of its first sweep.
+  such nets and routes again, up to four attempts. The last attempt ran its
+  whole first sweep without a stop (1,864 markers, 50 min, 47.8 GB peak) and
+  was stopped for time in its first repair step.
 - Hold at FF: -16.1 ps on 20 endpoints into luma bank 1's write-data
   registers (R21). The ECO adds 287 hold buffers for it.
 - Setup at SS: -13.9 ps on one endpoint in the quarter loader (R21). The ECO
