@@ -21,7 +21,29 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # Every flop shifts, and the clock gates pass the clock through SE.
-set_case_analysis 1 [matching ports scan_en]
+if {![info exists ::dbf_timing_view]} {
+    set_case_analysis 1 [matching ports scan_en]
+} else {
+    # OpenSTA disables both CLK to GCLK arcs of a clock gate whose SE is held at 1, so every flop
+    # behind a gate would lose its clock in the views. The views hold scan_en at the pins that it
+    # selects past its buffers instead, and leave the port and the clock gates' SE pins free, so
+    # that the gates pass the clock as they do in shift.
+    set scan_enable_loads {}
+    set nets [matching nets scan_en]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_buffer]} {
+                lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } elseif {![get_property $cell is_clock_gate]} {
+                lappend scan_enable_loads $pin
+            }
+        }
+        set nets $next
+    }
+    set_case_analysis 1 $scan_enable_loads
+}
 # Reset stays released while the chains shift.
 set_case_analysis 1 [matching ports rst_n]
 

@@ -3,6 +3,7 @@
 # that the ECO did not touch. The wire of each such net is cleared, so that the next attempt
 # routes it from its guides.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_record.tcl]
 load_design 5_4_eco_edit.odb 5_route.sdc
 set block [ord::get_db_block]
 
@@ -28,4 +29,5 @@ close $log
 if {$cleared == 0} {
     error "eco_unblock: the router's log names no pin without an access point on a routed net"
 }
+eco_note "routing stopped on pins without an access point; nets not changed by the ECO and cleared $cleared"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb

@@ -313,3 +313,175 @@ Not checked
   constant above is OpenSTA's case analysis in ``func`` only.
 * The whole sign-off of this GDS (R21) was running while the views were read, and none of its
   results is used here.
+
+The ``shift`` model, written again
+----------------------------------
+
+We changed the ``shift`` constraints for the view sessions only and wrote the views again from
+R18's final database (before the ECO), one session per corner and mode as ``make views`` runs
+them, at 2 threads. When ``::dbf_timing_view`` is set, ``constraints/shift.sdc`` no longer holds
+the ``scan_en`` port at 1. It follows the port's net through its buffers and holds every pin
+beyond them at 1, except the SE pins of the clock gates, which are left free. OpenSTA then passes
+the clock through each ICGx1_ASAP7_75t_R, as the gate does in shift silicon, where SE at 1 makes
+it transparent. In R18's final netlist the tree holds 2,198 buffers and no inverter, and the held
+pins are the SE pins of 40,003 scan flops and the B pins of the eight ``scan_out_gate_*`` ANDs
+(40,011 pins). Outside the view sessions the port constant stays, and ``write_sdc`` in OpenSTA
+of the flow's ``shift`` SDC on the same netlist gives the same file before and after the change.
+The three sessions took 1 min 53 s to 2 min 7 s each, and none went over 3.5 GB.
+
+The written ``dbf_shift_slow.sdc`` now carries the 40,011 pin constants (4.2 MB). The model side
+of ``scripts/views/timing.tcl`` applies only the case analysis on ports, since its one-copy
+wrapper has no pins inside the block. ``report_disabled_edges`` on ``dbf.v`` with the written
+SDC lists no CLK to GCLK arc, where the earlier ``shift`` SDC disabled 1,686 of them:
+
+.. code-block:: text
+
+   before
+   u_blend.g_chroma[0].u_lane.u_average_gate.u_icg CLK GCLK constant SE=1
+   u_blend.g_chroma[0].u_lane.u_average_gate.u_icg CLK GCLK when: !ENA*!SE constant SE=1
+   after
+   scan_enable_buffer_0_0/Y u_line_store.u_bank_controller.u_quarter_chroma.address_q[0]$_DFF_P_/SE constant SE=1
+   scan_enable_buffer_0_1879/Y scan_out_gate_0/B constant B=1
+   scan_out_gate_0 B Y constant B=1
+
+We had expected that ``in_data``, ``in_type`` and the input flags might reach no register once SE
+selects SI in every scan flop. They still do. Besides their D checks conditioned on ``!SE``, the
+kit's SDFH cells carry a D setup and hold check without a condition, and OpenSTA keeps it with SE
+at 1. These ports are therefore timed to D pins in ``shift`` as in ``func`` (``in_data[36]`` at
+``u_unpacker.head_beat[36]$_DFF_P_/D``), in the block and in the model alike, so
+``scripts/views/compare.py`` needs no list of constant ports for ``shift``.
+
+The self-test gained a bad ``shift`` model (``break_views.py shift-liberty``), with
+``scan_out[0]`` 50 ps late and no setup arc at ``scan_in[0]``, since none of the earlier bad
+copies touched that model.
+
+Results
+~~~~~~~
+
+The read-back of the new views, with the same tools at 2 threads, took 10 min 11 s while the
+routed-database ECO ran on the machine, and no process went over 1.9 GB:
+
+.. code-block:: text
+
+   views_check: views PASS
+   views_check: abstract and func models in a two-copy wrapper PASS
+   views_check: GDS against the abstract PASS
+   views_check: func model at slow PASS
+   views_check: func model at fast PASS
+   views_timing: tolerance 67.3 ps, the model's largest optimism against the signed-off block;
+   30.2 ps at most from the block without derates                             (shift, slow)
+   views_timing: PASS, every budgeted port timed in both, within 70 ps of the signed-off block
+   and 40 ps of the block without derates
+   views_check: shift model at slow PASS
+   views_check: 6 passed, 0 failed
+
+The self-test passed 10 of 10 (6 min 49 s). The new case failed as expected:
+
+.. code-block:: text
+
+   views_timing: FAIL, scan_out (1 port): the model's max figure differs from the block without
+   derates, worst scan_out[0] by -49.5 ps (limit 40 ps)
+   views_timing: FAIL, scan_in (1 port): a max path in the block but no arc in the model, such
+   as scan_in[0]
+   views_check: shift model, scan_out[0] 50 ps late and scan_in[0] without setup PASS
+   views_check: 10 passed, 0 failed
+
+The ``func`` views of this pass match the earlier ones. Both Liberty models and the LEF are the
+same byte for byte, and the two ``func`` SDCs hold the same lines, two of them in another order.
+
+.. list-table:: The ``shift`` model at SS, before and after
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - item
+     - before
+     - after
+   * - arcs at ``scan_in``
+     - none
+     - setup and hold, 8 ports
+   * - arcs at ``scan_out``
+     - none
+     - clock to output, 8 ports
+   * - arcs at ``out_data``
+     - none
+     - clock to output, 40 ports
+   * - arcs at ``in_data``, ``in_type`` and the input flags
+     - none
+     - setup and hold, 45 ports
+   * - arcs at ``scan_en``
+     - none
+     - setup and hold (clock gates' SE)
+   * - clock tree paths of the model
+     - 455.1 to 605.4 ps
+     - 446.0 to 707.5 ps
+   * - CLK to GCLK arcs disabled in the block
+     - 1,686 (843 gates)
+     - none
+   * - unconstrained endpoints in the block
+     - 57,058
+     - 843
+   * - ``shift`` check
+     - fail, 101 ports without a path
+     - pass
+   * - largest optimism against the signed-off block
+     - 63.5 ps (``in_ready`` early)
+     - 67.3 ps (``scan_out[3]`` early)
+   * - largest difference from the block without derates
+     - 24.2 ps
+     - 30.2 ps
+   * - tolerance and accuracy limit
+     - 70 ps and 40 ps
+     - 70 ps and 40 ps
+
+Every other ``shift`` figure now equals the slow ``func`` one. The scan ports read as follows, in
+ps from the clock edge at ``clk`` with 10 fF on each output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 13 13 13 13
+
+   * - figure
+     - worst port
+     - model
+     - block
+     - nominal
+     - optimism
+   * - ``scan_in`` setup
+     - ``scan_in[4]``
+     - -354.2
+     - -315.3
+     - -354.2
+     - 38.9
+   * - ``scan_in`` hold
+     - ``scan_in[6]``
+     - 390.4
+     - 429.8
+     - 390.4
+     - 39.3
+   * - ``scan_out`` clock to output, late
+     - ``scan_out[6]``
+     - 853.2
+     - 896.4
+     - 853.7
+     - 43.2
+   * - ``scan_out`` clock to output, early
+     - ``scan_out[3]``
+     - 770.7
+     - 703.4
+     - 740.4
+     - 67.3
+
+Still open
+~~~~~~~~~~
+
+* ``scan_out`` early is optimistic by 67.3 ps, 2.7 ps inside the 70 ps tolerance. Of this,
+  30.2 ps is the difference from the block without derates that the model's single
+  clock-to-output arc leaves, as for ``in_ready`` in ``func``.
+* The 843 unconstrained endpoints are the clock gates' SE pins, since ``scan_en`` has no input
+  delay in ``shift``. The model's ``scan_en`` arcs (setup 474.2 ps, hold 127.2 ps, worst of rise
+  and fall) come from the same pins, so a chip run has to hold ``scan_en`` or budget it.
+* The ``in_data``, ``in_type`` and input flag figures of the ``shift`` model come from the
+  unconditioned D check and are the ``func`` figures, which shift does not need.
+* The flow's own ``shift`` reports still hold the port and so still drop the flops behind the
+  gates. Only the views changed, and the sign-off was not touched.
+* There is still no ``shift`` model at FF, and no chip-level run has read the new model.

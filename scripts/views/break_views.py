@@ -81,12 +81,13 @@ def break_gds(source, target, layer_map):
 
 
 # LIBERTY
-# out_valid's late arcs grow by 50 ps and in_valid loses its setup arc.
-def break_liberty(source, target):
+# In the func model out_valid's late arcs grow by 50 ps and in_valid loses its setup arc. In the
+# shift model scan_out[0] and scan_in[0] take these faults.
+def break_liberty(source, target, late, unchecked):
     text = open(source).read()
-    block = re.search(r'    pin\("out_valid"\) \{.*?\n    \}\n', text, re.S)
+    block = re.search(r'    pin\("%s"\) \{.*?\n    \}\n' % re.escape(late), text, re.S)
     if not block:
-        sys.exit("break_views: no pin out_valid in the Liberty model")
+        sys.exit("break_views: no pin %s in the Liberty model" % late)
 
     def later(match):
         values = ",".join("%.5f" % (float(value) + 50.0) for value in match.group(2).split(","))
@@ -95,22 +96,22 @@ def break_liberty(source, target):
     slower = re.sub(r'(cell_(?:rise|fall)\(template_1\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)',
                     later, block.group(0))
     if slower == block.group(0):
-        sys.exit("break_views: out_valid has no clock-to-output tables")
+        sys.exit("break_views: %s has no clock-to-output tables" % late)
     text = text[:block.start()] + slower + text[block.end():]
-    block = re.search(r'    pin\("in_valid"\) \{.*?\n    \}\n', text, re.S)
+    block = re.search(r'    pin\("%s"\) \{.*?\n    \}\n' % re.escape(unchecked), text, re.S)
     if not block:
-        sys.exit("break_views: no pin in_valid in the Liberty model")
+        sys.exit("break_views: no pin %s in the Liberty model" % unchecked)
     without = re.sub(r'      timing\(\) \{\s*related_pin : "clk";\s*timing_type : setup_rising;.*?\n      \}\n', "",
                      block.group(0), count=1, flags=re.S)
     if without == block.group(0):
-        sys.exit("break_views: in_valid has no setup arc")
+        sys.exit("break_views: %s has no setup arc" % unchecked)
     text = text[:block.start()] + without + text[block.end():]
     open(target, "w").write(text)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Bad copies of the dbf views, for the read-back's self-test")
-    parser.add_argument("kind", choices=("lef", "truncated-lef", "foreign-lef", "gds", "liberty"))
+    parser.add_argument("kind", choices=("lef", "truncated-lef", "foreign-lef", "gds", "liberty", "shift-liberty"))
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--layer-map")
@@ -125,8 +126,10 @@ def main():
         if not arguments.layer_map:
             parser.error("gds needs --layer-map")
         break_gds(arguments.source, arguments.target, arguments.layer_map)
+    elif arguments.kind == "liberty":
+        break_liberty(arguments.source, arguments.target, "out_valid", "in_valid")
     else:
-        break_liberty(arguments.source, arguments.target)
+        break_liberty(arguments.source, arguments.target, "scan_out[0]", "scan_in[0]")
     return 0
 
 

@@ -159,6 +159,24 @@ if [ $self_test -eq 1 ]; then
         python3 "$HERE/compare.py" "$bad/timing/cut.tsv" "$bad/timing/model.tsv" > "$bad/timing/cut.log" 2>&1
         expect_fail "model, cut block table" "$bad/timing/cut.log" $? "FAIL, cannot run: .* cannot read"
     fi
+
+    # SHIFT LIBERTY
+    "$PYTHON" "$HERE/break_views.py" shift-liberty "$VIEWS/dbf_shift_slow.lib" "$bad/shifted_scan.lib" \
+        || { verdict "bad shift model written" fail; finish; }
+    timing block shift slow "$VIEWS" "$bad/shift_timing/block.tsv"
+    block_status=$?
+    timing model shift slow "$VIEWS" "$bad/shift_timing/model.tsv" "$bad/shifted_scan.lib"
+    model_status=$?
+    if [ $block_status -ne 0 ] || [ $model_status -ne 0 ]; then
+        verdict "shift timing tables of the self-test" fail "see $bad/shift_timing"
+    else
+        python3 "$HERE/compare.py" "$bad/shift_timing/block.tsv" "$bad/shift_timing/model.tsv" \
+            > "$bad/shift_timing/compare.log" 2>&1
+        expect_fail "shift model, scan_out[0] 50 ps late and scan_in[0] without setup" \
+            "$bad/shift_timing/compare.log" $? \
+            "FAIL, scan_out (1 port): the model's max figure differs from the block without derates" \
+            "FAIL, scan_in (1 port): a max path in the block but no arc in the model"
+    fi
     finish
 fi
 

@@ -99,11 +99,17 @@ if {$side eq "block"} {
     close $channel
     read_verilog $wrapper
     link_design dbf_top
+    # The shift SDC holds scan_en at pins inside the block, which the wrapper does not have, so
+    # only the case analysis on ports is applied to the model.
     foreach command $commands {
-        if {[regexp {^(\S+)} $command -> word]
-            && $word in {create_clock set_clock_uncertainty set_propagated_clock set_case_analysis set_load}} {
-            eval $command
+        if {![regexp {^(\S+)} $command -> word]
+            || $word ni {create_clock set_clock_uncertainty set_propagated_clock set_case_analysis set_load}} {
+            continue
         }
+        if {$word eq "set_case_analysis" && ![regexp {\[get_ports } $command]} {
+            continue
+        }
+        eval $command
     }
     set views_timed {model}
 }
