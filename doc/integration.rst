@@ -7,16 +7,19 @@ to place them, to connect their supply and clock, and to sign off the paths
 around them. The port behaviour is in the DBF interface notes and the function
 in the DBF debanding filter specification.
 
-Every figure names its run. The layout is R18's final database (before the
-ECO), which is R18's routed block taken to GDS without the routed-database ECO,
-and the hand-off views are R18's views, written from it. Figures marked "R18
-read-back" were measured on R18's views by the read-back scripts
-(``scripts/views/run.sh``), recorded in the run record "R18 views: read-back as
-a chip team would", and the Vt mix is from the run record "Vt mix of R18's final
-database". Run R21 is the whole sign-off of the same GDS, and run R20 its
-earlier sign-off of static drop, power, clocks, electrical checks and slack,
-with the same figures. Per-Vt leakage is still that of run R16, the whole
-sign-off of R15's layout.
+Every figure names its run. The layout is the final database, which is R18's
+routed block with the routed-database ECO routed to the end (run R22) and taken
+to GDS, and the hand-off views were written from it by the sessions of
+``make views``. Run R23 is the whole sign-off of that GDS, and figures marked
+"R23" are its own. Figures marked "R23 read-back" were measured on the final
+views by the read-back scripts (``scripts/views/run.sh``), recorded in the run
+record "R23 views: read-back of the final views". Figures marked "R23 own
+checks" are from the project's four-state, scan shift and floorplan checks on
+the final database, recorded in the run record "R23 and R24: whole sign-off of
+the GDS after the ECO" (section Own checks on the final database), and the Vt
+mix is from the run record "Vt mix of the final database (R23)". Figures marked
+"final views" were read from the written files. Per-Vt leakage is still that of
+run R16, the whole sign-off of R15's layout.
 
 Views
 -----
@@ -59,13 +62,13 @@ Outline and pins
      - run
    * - outline (die)
      - 259.20 x 274.32 um, origin at the lower left
-     - R18 read-back
+     - R23 read-back
    * - core
      - 254.88 x 270.00 um, 2.16 um inside each edge
-     - R18 final database
+     - R23
    * - LEF class
      - ``BLOCK``, both copies placed ``R0``
-     - R18 read-back
+     - R23 read-back
 
 Every signal pin is a 0.192 um deep, 0.024 um wide shape on the edge, on the
 kit's M4 or M5 track (0.012 um plus a multiple of 0.048 um from the block's
@@ -97,11 +100,11 @@ origin).
 We place each copy with its origin on a multiple of 0.048 um in both axes, so
 that its pins sit on the chip's M4 and M5 tracks. OpenROAD's detailed router
 finds a planar access point on every pin of both copies placed this way
-(R18 read-back, 433 points, none missing).
+(R23 read-back, 433 points, none missing).
 
 The abstract obstructs M1 to M9 and the Vt layers over (0, 0) to
 (257.04, 274.067) um. The strips outside it (2.16 um on the east, 0.253 um on
-the north) hold no metal in the GDS (R18 read-back). Nothing of the chip may be
+the north) hold no metal in the GDS (R23 read-back). Nothing of the chip may be
 routed over the block.
 
 Power
@@ -119,10 +122,10 @@ from y = 2.151 to 272.169 um:
      - run
    * - VSS
      - 3.36 + 21.6 k
-     - R18 read-back
+     - R23 read-back
    * - VDD
      - 6.56 + 21.6 k
-     - R18 read-back
+     - R23 read-back
 
 Inside the block the rails are on M1 and M2 and the straps on M5, M6, M7, M8
 (east-west, 1.6 um at 21.6 um) and M9. The chip's grid meets the block only on
@@ -142,8 +145,7 @@ M9, so we require:
 
 The supply budget is 3% static drop on each rail. The block's own drop, with
 ideal supplies on its M9 pins, leaves the rest of the budget to the chip's grid
-between the supplies and those pins. The ECO does not change the grid, so these
-figures hold for the block after the ECO too:
+between the supplies and those pins:
 
 .. list-table::
    :header-rows: 1
@@ -156,20 +158,20 @@ figures hold for the block after the ECO too:
    * - static drop, ideal supplies on the M9 pins
      - 1.53% (10.7 mV)
      - 1.17% (8.18 mV)
-     - R20
+     - R23
    * - place of the worst drop
      - quarter chroma macro
      - quarter chroma macro
-     - R20
+     - R23
    * - left to the chip's grid
      - 1.47%
      - 1.83%
-     - R20
+     - R23
 
 The worst drop on both rails is at the macro of
 ``u_line_store.u_bank_controller.u_quarter_chroma``, near the block's north-east
 corner. Power on the workload is 63.1 mW at TT, of which 31.9 mW is the
-macros' power from the specification's figure (R20). Both drop and power rest
+macros' power from the specification's figure (R23). Both drop and power rest
 on that macro figure and are estimates.
 
 Clock
@@ -186,28 +188,30 @@ mode ``shift`` at 10 ns (100 MHz). The two never run together.
      - SS
      - TT
      - FF
-   * - mean arrival at the registers (R20)
-     - 594.9
-     - 426.9
-     - 330.9
-   * - earliest and latest register, with derates (R18 read-back)
-     - 423.7, 742.9
+   * - mean arrival at the registers (R23)
+     - 595.1
+     - 427.0
+     - 331.0
+   * - earliest and latest register, with derates (R23 read-back)
+     - 423.8, 743.4
      - not measured
-     - 247.5, 434.9
+     - 247.5, 435.4
    * - earliest and latest register, without derates, as in the models
-       (R18 read-back)
-     - 446.0, 707.5
+       (R23 read-back)
+     - 446.1, 708.0
      - not measured
-     - 260.6, 414.2
-   * - port registers from the mean, worst (R20, limit 58.8)
-     - 39.4
-     - 25.4
-     - 18.0
+     - 260.6, 414.7
+   * - port registers from the mean, worst (R23, limit 58.8)
+     - 39.7
+     - 25.6
+     - 18.2
 
 The models carry the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``. The chip balances the flops that talk to
 the block to the block's mean arrival, since the port budgets count from it.
-The ``clk`` pin load is 12.2 fF in the slow model (R18 read-back).
+The ``shift`` model carries the same insertion delay as the slow ``func`` model
+(R23 read-back). The ``clk`` pin load is 12.2 fF in the slow model (final
+views).
 
 Port budgets
 ------------
@@ -251,8 +255,8 @@ uncertainty is 35 ps and hold uncertainty 8 ps. In mode ``shift`` every stream
 and scan port has 4000 ps. ``rst_n`` is bounded to 1 ns from the pin and has
 no hold check. ``out_type[0]`` is tied low, since the types in use are 0 and 2.
 
-Within these budgets R20 leaves 294.9 ps at ``in_ready`` for setup at SS and
-45.2 ps at ``out_data[26]`` for hold at FF. In ``func`` every ``scan_out`` is
+Within these budgets R23 leaves 298.05 ps at ``in_ready`` for setup at SS and
+45.14 ps at ``out_data[26]`` for hold at FF. In ``func`` every ``scan_out`` is
 held low by its gate and has no path.
 
 Timing models
@@ -260,8 +264,9 @@ Timing models
 
 The chip times the copies with the Liberty models. Their figures at the ports,
 counted from the clock edge at ``clk`` with 10 fF on each output, and the
-block's own figures from its netlist and parasitics (R18 read-back, worst port
-of each group):
+block's own figures from its netlist and parasitics (R23 read-back, worst port
+of each group, in ``func`` except ``scan_out``, which has arcs in ``shift``
+only):
 
 .. list-table::
    :header-rows: 1
@@ -274,57 +279,76 @@ of each group):
      - block FF
      - run
    * - ``in_data`` setup, hold
-     - -282.5, 390.5
-     - -241.1, 430.9
-     - -184.1, 241.0
-     - -162.2, 263.2
-     - R18 read-back
+     - -282.4, 388.4
+     - -241.0, 428.9
+     - -184.1, 241.1
+     - -162.1, 263.3
+     - R23 read-back
    * - ``in_valid`` setup, hold
-     - -69.8, 423.9
-     - -31.0, 461.7
-     - -70.6, 257.3
-     - -49.2, 277.8
-     - R18 read-back
+     - -69.7, 424.0
+     - -30.9, 461.8
+     - -70.4, 257.4
+     - -49.0, 277.9
+     - R23 read-back
    * - ``out_ready`` setup, hold
-     - -150.2, 454.3
-     - -118.9, 489.3
-     - -115.5, 266.8
-     - -98.0, 286.4
-     - R18 read-back
+     - -127.1, 432.1
+     - -94.7, 468.3
+     - -103.9, 255.6
+     - -85.9, 275.8
+     - R23 read-back
+   * - ``scan_in`` setup, hold
+     - -354.1, 390.4
+     - -315.2, 429.8
+     - -217.1, 249.1
+     - -195.9, 270.8
+     - R23 read-back
    * - ``in_ready`` clock to output, late and early
-     - 816.0, 809.0
-     - 857.4, 745.5
-     - 434.9, 433.4
-     - 457.2, 400.2
-     - R18 read-back
+     - 816.3, 809.2
+     - 857.6, 745.7
+     - 435.0, 433.5
+     - 457.4, 400.3
+     - R23 read-back
    * - ``out_valid`` clock to output, late and early
-     - 804.3, 793.8
-     - 849.2, 736.0
-     - 433.7, 430.9
-     - 462.3, 404.8
-     - R18 read-back
+     - 804.5, 794.1
+     - 849.5, 736.3
+     - 433.8, 431.0
+     - 462.4, 404.9
+     - R23 read-back
    * - ``out_data`` clock to output, late and early
-     - 793.2, 792.2
-     - 835.3, 729.8
-     - 406.2, 392.0
-     - 432.4, 359.7
-     - R18 read-back
+     - 793.3, 792.3
+     - 835.4, 729.9
+     - 406.3, 392.1
+     - 432.5, 359.7
+     - R23 read-back
+   * - ``scan_out`` clock to output, late and early (``shift``)
+     - 853.3, 770.6
+     - 896.5, 703.3
+     - no model
+     - not compared
+     - R23 read-back
+
+The ``shift`` model's figures at every other port equal the slow ``func``
+model's (R23 read-back).
 
 The models are written without the block's derates (5% on cells and wires, 10%
 on the macros) and with one arc for early and late. Against the block's
-signed-off timing they are optimistic by up to 63.5 ps at SS and 33.2 ps at FF,
-worst on the early clock-to-output arc of ``in_ready`` (R18 read-back). Without
-derates the block and the models agree to 0.0 ps on setup and hold and to
-27.6 ps on clock to output. We therefore ask the chip to keep 70 ps of margin at
-SS and 35 ps at FF on every path that ends or starts at a copy, or to time the
-copies flat from ``dbf.v`` and ``dbf.spef``. No port path of the block touches
-a macro, so these figures do not rest on the macros' typical-only timing.
+signed-off timing they are optimistic by up to 63.5 ps at SS and 33.2 ps at FF
+in ``func``, worst on the early clock-to-output arc of ``in_ready``, and by up
+to 67.3 ps in ``shift`` at SS, worst on the early clock-to-output arc of
+``scan_out[3]`` (R23 read-back). Without derates the block and the models agree
+to 0.0 ps on setup and hold and to 27.6 ps (``func``) and 30.2 ps (``shift``) on
+clock to output. We therefore ask the chip to keep 70 ps of margin at SS and
+35 ps at FF on every path that ends or starts at a copy, or to time the copies
+flat from ``dbf.v`` and ``dbf.spef``. This margin still covers every model,
+with 2.7 ps to spare for the ``shift`` model, 6.5 ps for the slow ``func`` model
+and 1.8 ps for the fast one. No port path of the block starts or ends on a
+macro, so these figures do not rest on the macros' typical-only timing.
 
 Further points for a chip run:
 
 * Each output pin of the models has a capacitance (up to 9.8 fF at
   ``out_data[1]``, 6.3 fF at ``out_valid``) that OpenSTA adds to the outside
-  load.
+  load (final views).
 * VDD and VSS appear as input pins, not as supply pins.
 * The models carry no power and no slew or load limits, so chip power and
   electrical checks need the block's netlist and parasitics.
@@ -332,16 +356,18 @@ Further points for a chip run:
   one run reads both corners. The shift model is library ``dbf_shift_slow``.
 * The func models have no arc at ``scan_out``. With ``scan_en`` held at 0,
   OpenSTA carries the constant through the AND gates ahead of the
-  ``scan_out`` buffers (see Scan) to the ports (R18 read-back).
-* The shift model has arcs at ``in_valid``, ``out_ready``, ``in_ready``,
-  ``out_type[1]``, the output flags and ``out_valid`` only, equal to the slow
-  func model's, and none at ``in_data``, ``in_type``, the input flags,
-  ``out_data``, ``scan_in`` or ``scan_out``. With ``scan_en`` held at 1,
-  OpenSTA disables the CLK to GCLK arcs of all 843 ICGx1_ASAP7_75t_R clock
-  gates as constant, so every flop behind a clock gate loses its clock edge
-  (OpenSTA's ``check_setup`` finds 57,058 unconstrained endpoints on R18's
-  final netlist in ``shift``). Scan port timing in ``shift`` is therefore not
-  covered by the views yet.
+  ``scan_out`` buffers (see Scan) to the ports (R23 read-back).
+* The shift model has arcs at every port but ``rst_n`` and the tied
+  ``out_type[0]`` (final views). Its session holds
+  the SE pins of the scan flops and the ``scan_out`` gates at 1 and leaves the
+  SE pins of the clock gates free, so that the clock passes every clock gate as
+  it does in shift. The model's arcs at ``scan_en`` (475.3 ps setup, 127.2 ps
+  hold, final views) come from those free SE pins, so the chip holds
+  ``scan_en`` in ``shift`` or budgets it.
+* The shift model's figures at ``in_data``, ``in_type`` and the input flags
+  come from the scan flops' D check without a condition and are the func
+  figures, which shift does not need.
+* There is no TT model and no shift model at FF.
 
 Reset
 -----
@@ -372,20 +398,20 @@ length returns its input inverted.
    * - 0, 1, 2
      - 5,001
      - inverted
-     - R21 own checks (R18 final netlist)
+     - R23 own checks
    * - 3 to 7
      - 5,000
      - not inverted
-     - R21 own checks (R18 final netlist)
+     - R23 own checks
 
-The scan shift simulation passed all eight chains on R18's final netlist (R21
+The scan shift simulation passed all eight chains on the final netlist (R23
 own checks).
 
 Outside shift each ``scan_out`` should stay low. The flow inserts an AND with
 ``scan_en`` ahead of each ``scan_out`` port buffer at scan stitching, from
-commit 624e793 on, and R18's final netlist holds all eight gates
+commit 624e793 on, and the final netlist holds all eight gates
 (``scan_out_gate_0`` to ``scan_out_gate_7``). In the four-state run on that
-netlist every ``scan_out`` is known and low from reset on (R21 own checks).
+netlist every ``scan_out`` is known and low from reset on (R23 own checks).
 
 Vt mix and leakage
 ------------------
@@ -399,36 +425,38 @@ Vt mix and leakage
      - leakage at TT
      - run
    * - RVT
-     - 135,125 (94.5%)
+     - 135,414 (94.5%)
      - 24.4 uW
-     - count R18 final database, leakage R16
+     - count Vt mix (R23), leakage R16
    * - LVT
-     - 7,862 (5.5%)
+     - 7,877 (5.5%)
      - 10.3 uW
-     - count R18 final database, leakage R16
+     - count Vt mix (R23), leakage R16
    * - SLVT
      - 0
      - none
-     - R18 final database
+     - Vt mix (R23)
    * - SRAM macros (7 of 256x128, 1 of 256x64)
      - 8
      - 1,031 uW, typical model only (estimate)
-     - count R18 final database, leakage R16
+     - count Vt mix (R23), leakage R16
    * - block
      -
      - 1.066 mW
-     - R20 power
+     - R23 power
 
-The counts are of the logic cells of R18's final database, with its 9,536 tap,
-85,558 fill and 129,831 decap cells counted apart. The standard-cell leakage
-includes the tap, fill and decap cells. Its split by Vt and the macros' share
-were reported for R15's layout (R16) only.
+The counts are of the logic cells of the final database, with its 9,536 tap,
+85,659 fill and 129,754 decap cells counted apart, and the final GDS holds the
+same counts. The standard-cell leakage includes the tap, fill and decap cells.
+Its split by Vt and the macros' share were reported for R15's layout (R16)
+only. No later run splits the leakage, so the per-Vt figures above are those of
+R15's layout, not of the final database.
 
 Layers
 ------
 
 The block routes signals on M2 to M7. Its grid uses M1 and M2 for rails, M5 to
-M9 for straps, and M9 for its supply pins. R16 found no signal wire on M8 or M9.
+M9 for straps, and M9 for its supply pins. R23 found no signal wire above M7.
 The block still leaves no layer to the chip over its outline, because its own
 M8 and M9 straps run across it and the abstract obstructs every metal. Chip
 wires go around the copies, and the chip's supply meets them on M9 as above.
@@ -439,7 +467,7 @@ Layout
 The GDS holds the standard cells and all routing. The eight SRAM instances
 (``fakeram_256x128`` seven times, ``fakeram_256x64`` once) are cells with no
 layout, so the chip merges the SRAM layouts into those cells before its own
-DRC and LVS. R16's DRC and LVS took the macros as their LEF pins. The layer
+DRC and LVS. R23's DRC and LVS took the macros as their LEF pins. The layer
 numbers are those of the kit's KLayout technology (for example M4 at 40/0, its
 pins at 40/251 and its labels at 40/2).
 
@@ -450,25 +478,38 @@ From a clean checkout:
 
 #. ``make platform`` runs ``flow/setup_platform.sh`` and builds the kit copy
    in ``build/platform/asap7`` with RVT and LVT cells only (no SLVT).
-#. ``make views`` runs the flow from synthesis to the GDS and writes the views.
-   R15's detailed route alone took 3 h 9 min and about 49 GB resident plus
-   20 GB of swap.
+#. ``make views`` runs the flow from synthesis through the routed-database ECO
+   to the GDS and writes the views. R15's detailed route alone took 3 h 9 min
+   and about 49 GB resident plus 20 GB of swap, and R22's routing of the ECO
+   took 99 min with 47.7 GB peak resident and up to 35 GB of swap.
 #. ``scripts/views/run.sh`` reads the views back, and
    ``scripts/views/run.sh --self-test`` shows that it fails on bad views.
+
+The final views were written by the sessions of ``make views`` and the GDS by
+its finish commands, but the ECO's routing was continued by hand from the ECO's
+edit database (R22). ``make views`` from a clean checkout has not been run in
+one invocation.
 
 Open points
 -----------
 
-* The ECO that repairs setup, hold, slew and clock-pin slew has not finished,
-  so R18's final database (before the ECO) and R18's views still carry R20's
-  misses: setup -13.9 ps on one endpoint at SS, hold -16.1 ps on 20 endpoints
-  at FF, 19 pins over the slew limit at SS and 10 clock pins over 60 ps at TT.
-* The read-back of R18's views ends on 5 passed and 1 failed, once the func
-  checks treat the gated ``scan_out`` as constant. The shift model lacks the
-  data buses and the scan ports.
-* The models are optimistic by up to 63.5 ps at SS and 33.2 ps at FF (R18
-  read-back), within the margin that we ask of the chip but only 1.8 ps under
-  it at FF.
+* R23 passed every check of the design. Its verdict was still a fail, because
+  four rows of ``signoff/pending`` (hold, setup at SS, slew and clock-pin
+  slew) no longer had anything failing under them. The rows have been removed
+  and the sign-off runs again as R24, whose result these notes do not give.
+  ``make signoff`` from a clean checkout in one invocation has not been run.
+  The block is therefore not signed off yet.
+* The margins are thin: hold at FF is +1.1 ps in both modes, the worst slew
+  at SS is 317.4 ps against the limit of 320 ps and setup at SS is +4.9 ps
+  (R23). The hold and slew figures rest on the sign-off's own extraction, with
+  the macros' typical-only timing derated by 10%.
+* The models are optimistic by up to 67.3 ps at SS (``shift``) and 33.2 ps at
+  FF (R23 read-back), within the margin that we ask of the chip but only 2.7 ps
+  and 1.8 ps under it.
+* There is no TT model and no shift model at FF. In ``shift`` the chip holds
+  ``scan_en`` or budgets it.
+* The read-back's self-test has not been run on the final views. It passed 10
+  of 10 on R18's views with the same scripts.
 * No chip-level run has read the views. The M9 joining at the block's edges,
   orientations other than ``R0`` and abutment of the two copies are not
   checked.

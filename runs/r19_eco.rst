@@ -115,3 +115,6 @@ Not done: the ECO's routed database, its slack after routing (``eco.rpt`` holds 
 before), and a GDS and sign-off from it. The ECO's own extraction read the same worst slack as
 the sign-off of the block before the ECO (-13.9 ps setup at SS, -16.1 ps hold at FF, run R20),
 which supports its repairs, but that is not a result after routing.
+
+Run R22 later routed this ECO database to the end from the same edit database (record "R22: the
+ECO of R18 routed to the end").

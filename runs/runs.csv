@@ -20,3 +20,4 @@ r18,24577b2,global route and detailed route,0.0,0.0,-7.8,0,,26587,"closure fixes
 r19,b1563a0 (database of r18),routed-database ECO,,,,,,,"edits as planned (287 hold and 14 slew buffers, 1 LVT swap, 3 clock leaves split); extract_parasitics in the same database rewrote every wire and the router saw 3065341 markers by 30%; with extraction apart, the router stopped on DRT-1231 on untouched nets (1 then 3 pins); last attempt ran its whole first sweep (1864 markers, 47.8 GB) and was stopped for time in the first repair step; no routed database"
 r20,a991968 (layout of r18 without ECO),sign-off of drop power clocks electrical slack,-13.9,-13.9,-16.1,,,26587,"static drop 1.53% and 1.17% (closed); 10 clock pins over 60 ps (worst 65.1); 19 slew pins at SS; setup -13.9 ps on 1 endpoint; hold -16.1 ps at FF on 20; power 63.1 mW"
 r21,b1563a0 (layout of r18 without ECO),whole sign-off,-13.9,-13.9,-16.1,,0,26587,"SIGNOFF FAIL, 24 passed; routing, drc, lvs, rtl, equiv, gatesim, mutants, crossings, ir pass; open: setup, hold, slew, clock-pin slew; own checks: scan shift 8 of 8, four-state passes, floorplan passes"
+r22,d4d4799 (database of r19),routed-database ECO routed to the end,4.9,0.0,1.1,,0,26610,"ECO of r18 with the four DRT-1231 nets cleared: first sweep 1864 markers, then 783, 15, 1, 0 (99 min at 12 threads, 47.7 GB peak with swap); 0 antenna; ECO extraction before and after: setup at SS -13.9 to +4.9 ps, hold at FF -16.1 to +1.1 ps (func)"
