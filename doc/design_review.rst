@@ -127,4 +127,6 @@ change later, low a wrong figure in the plan.
        route's parasitics before detailed routing, then at sign-off.
      - clock screen in the global-route record R18 (10 pins over 60 ps), and
        the whole sign-off R21 of R18's layout before its ECO (10 pins,
-       worst 65.1 ps, against 50 and 122.0 ps in R16)
+       worst 65.1 ps, against 50 and 122.0 ps in R16). The ECO splits the
+       leaves that remain over 60 ps at SS (record R22), and the sign-off R23
+       of its GDS reads 0 pins over, worst 45.2 ps

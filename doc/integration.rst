@@ -496,9 +496,9 @@ Open points
 * R23 passed every check of the design. Its verdict was still a fail, because
   four rows of ``signoff/pending`` (hold, setup at SS, slew and clock-pin
   slew) no longer had anything failing under them. The rows have been removed
-  and the sign-off runs again as R24, whose result these notes do not give.
-  ``make signoff`` from a clean checkout in one invocation has not been run.
-  The block is therefore not signed off yet.
+  and the sign-off of the same GDS (R24) gave SIGNOFF PASS with the same
+  figures. ``make signoff`` from a clean checkout in one invocation has not
+  been run, so the block is not signed off yet.
 * The margins are thin: hold at FF is +1.1 ps in both modes, the worst slew
   at SS is 317.4 ps against the limit of 320 ps and setup at SS is +4.9 ps
   (R23). The hold and slew figures rest on the sign-off's own extraction, with

@@ -36,7 +36,25 @@ were removed, which leaves only the project's own rows (``clock:trunk_width``,
 R24
 ---
 
-R24_RESULT
+R24 ran with the configuration of commit 617c4e0 at 14 cores, 85 min, with the early check and
+the release run beside it for part of the time:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 582 s
+   PASS  drc          3 of 3 items passed, 1298 s
+   PASS  rtl          7 of 7 items passed, 2049 s
+   PASS  electrical   13 of 13 items passed, 2729 s
+   PASS  slack        36 of 36 items passed, 2747 s
+   PASS  ir           2 of 2 items passed, 3031 s
+   PASS  clocks       10 of 10 items passed, 4346 s
+   PASS  routing      6 of 6 items passed, 5104 s
+   SIGNOFF PASS dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure of its ``report.json`` equals R23's, except the RTL simulation's run time, and
+``runs/signoff.csv``, written again by ``--record``, is unchanged. The verdict is for this GDS,
+which the committed scripts made stage by stage with the ECO's routing continued by hand (record
+R22). It is not the verdict of one ``make signoff`` run from a clean checkout.
 
 Figures
 -------
@@ -54,7 +72,7 @@ Figures
      - -16.1 ps on 20 endpoints
      - +1.1 ps, chroma pyramid into chroma bank 0's read-data register (SI)
    * - hold at SS and TT
-     - +3.3 ps at SS, -1.5 ps at TT on 1
+     - +3.3 ps at SS, -1.5 ps at TT on 1 endpoint
      - +11.9 ps, +12.8 ps
    * - slew at SS
      - 19 pins over 320 ps, worst 387 ps
@@ -63,10 +81,10 @@ Figures
      - 10 of 40,003 pins over 60 ps, worst 65.1 ps
      - 0 pins over, worst 45.2 ps
    * - port-register skew at SS, TT, FF (func)
-     - as R20
+     - 39.4, 25.4 and 18.0 ps
      - 39.7, 25.6 and 18.2 ps (limit 58.8 ps)
    * - mean clock arrival at SS, TT, FF
-     - as R20
+     - 594.9, 426.9 and 330.9 ps
      - 595.1, 427.0 and 331.0 ps
    * - static drop VDD, VSS
      - 1.53%, 1.17%

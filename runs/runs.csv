@@ -21,3 +21,5 @@ r19,b1563a0 (database of r18),routed-database ECO,,,,,,,"edits as planned (287 h
 r20,a991968 (layout of r18 without ECO),sign-off of drop power clocks electrical slack,-13.9,-13.9,-16.1,,,26587,"static drop 1.53% and 1.17% (closed); 10 clock pins over 60 ps (worst 65.1); 19 slew pins at SS; setup -13.9 ps on 1 endpoint; hold -16.1 ps at FF on 20; power 63.1 mW"
 r21,b1563a0 (layout of r18 without ECO),whole sign-off,-13.9,-13.9,-16.1,,0,26587,"SIGNOFF FAIL, 24 passed; routing, drc, lvs, rtl, equiv, gatesim, mutants, crossings, ir pass; open: setup, hold, slew, clock-pin slew; own checks: scan shift 8 of 8, four-state passes, floorplan passes"
 r22,d4d4799 (database of r19),routed-database ECO routed to the end,4.9,0.0,1.1,,0,26610,"ECO of r18 with the four DRT-1231 nets cleared: first sweep 1864 markers, then 783, 15, 1, 0 (99 min at 12 threads, 47.7 GB peak with swap); 0 antenna; ECO extraction before and after: setup at SS -13.9 to +4.9 ps, hold at FF -16.1 to +1.1 ps (func)"
+r23,46c9557 (layout of r22),finish and whole sign-off,4.9,0.0,1.1,,0,26610,"SIGNOFF FAIL only on four pending rows with nothing failing under them; every design check passes: slew 0 over (worst 317.4 of 320 ps at SS), clock-pin slew 0 of 40003 over (worst 45.2 ps), drop 1.53% and 1.17%, power 63.1 mW, routing 0 shorts and opens of 140953 nets, drc and lvs clean; own checks pass (four-state, scan shift 8 of 8, floorplan, Vt mix); views read back 6 of 6"
+r24,617c4e0 (layout of r22),whole sign-off,4.9,0.0,1.1,,0,26610,"SIGNOFF PASS, 28 passed, 6 not applicable; figures equal to r23; 85 min at -j 14; not a make signoff run from a clean checkout"
