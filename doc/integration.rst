@@ -508,8 +508,6 @@ Open points
   and 1.8 ps under it.
 * There is no TT model and no shift model at FF. In ``shift`` the chip holds
   ``scan_en`` or budgets it.
-* The read-back's self-test has not been run on the final views. It passed 10
-  of 10 on R18's views with the same scripts.
 * No chip-level run has read the views. The M9 joining at the block's edges,
   orientations other than ``R0`` and abutment of the two copies are not
   checked.

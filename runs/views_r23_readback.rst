@@ -238,11 +238,22 @@ pin capacitances as R18's (``clk`` 12.2 fF in the slow model and 12.4 fF in the 
 127.2 ps in R18's). These last figures were read from the written models, not from the
 read-back.
 
+Self-test
+---------
+
+``scripts/views/run.sh --views build/views --self-test`` on these views passed 10 of 10 in
+5 min 35 s, after its two bad-model cases were folded into one shell function:
+
+.. code-block:: text
+
+   views_check: model, out_valid 50 ps late and in_valid without setup PASS
+   views_check: model, cut block table PASS
+   views_check: shift model, scan_out[0] 50 ps late and scan_in[0] without setup PASS
+   views_check: 10 passed, 0 failed
+
 Not checked
 -----------
 
-* The self-test (``--self-test``) was not run on these views. It passed 10 of 10 on R18's views
-  with the ``shift`` model written again, with the same scripts.
 * No chip-level run has read the views. The chip's M9 straps meeting the pins across the
   block's edges, orientations other than ``R0``, abutment of the copies and the chip's DRC and
   LVS with the SRAM layouts merged were not tried.

@@ -77,6 +77,16 @@ timing() {
         > "${out%.tsv}.log" 2>&1
 }
 
+# The block's and a broken model's tables in one mode at the slow corner.
+bad_model_tables() {
+    local mode=$1 folder=$2 liberty=$3
+    timing block "$mode" slow "$VIEWS" "$folder/block.tsv"
+    local block_status=$?
+    timing model "$mode" slow "$VIEWS" "$folder/model.tsv" "$liberty"
+    local model_status=$?
+    [ $block_status -eq 0 ] && [ $model_status -eq 0 ]
+}
+
 # Folder of links to the views, with one file swapped for a bad copy.
 swapped() {
     local folder=$1 name=$2 bad=$3
@@ -144,11 +154,7 @@ if [ $self_test -eq 1 ]; then
     # LIBERTY
     "$PYTHON" "$HERE/break_views.py" liberty "$VIEWS/dbf_slow.lib" "$bad/shifted.lib" \
         || { verdict "bad Liberty model written" fail; finish; }
-    timing block func slow "$VIEWS" "$bad/timing/block.tsv"
-    block_status=$?
-    timing model func slow "$VIEWS" "$bad/timing/model.tsv" "$bad/shifted.lib"
-    model_status=$?
-    if [ $block_status -ne 0 ] || [ $model_status -ne 0 ]; then
+    if ! bad_model_tables func "$bad/timing" "$bad/shifted.lib"; then
         verdict "timing tables of the self-test" fail "see $bad/timing"
     else
         python3 "$HERE/compare.py" "$bad/timing/block.tsv" "$bad/timing/model.tsv" > "$bad/timing/compare.log" 2>&1
@@ -163,11 +169,7 @@ if [ $self_test -eq 1 ]; then
     # SHIFT LIBERTY
     "$PYTHON" "$HERE/break_views.py" shift-liberty "$VIEWS/dbf_shift_slow.lib" "$bad/shifted_scan.lib" \
         || { verdict "bad shift model written" fail; finish; }
-    timing block shift slow "$VIEWS" "$bad/shift_timing/block.tsv"
-    block_status=$?
-    timing model shift slow "$VIEWS" "$bad/shift_timing/model.tsv" "$bad/shifted_scan.lib"
-    model_status=$?
-    if [ $block_status -ne 0 ] || [ $model_status -ne 0 ]; then
+    if ! bad_model_tables shift "$bad/shift_timing" "$bad/shifted_scan.lib"; then
         verdict "shift timing tables of the self-test" fail "see $bad/shift_timing"
     else
         python3 "$HERE/compare.py" "$bad/shift_timing/block.tsv" "$bad/shift_timing/model.tsv" \
