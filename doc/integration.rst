@@ -15,7 +15,7 @@ to GDS, and the hand-off views were written from it by the sessions of
 views by the read-back scripts (``scripts/views/run.sh``), recorded in the run
 record "R23 views: read-back of the final views". Figures marked "R23 own
 checks" are from the project's four-state, scan shift and floorplan checks on
-the final database, recorded in the run record "R23 and R24: whole sign-off of
+the final database, recorded in the run record "R23 to R25: whole sign-off of
 the GDS after the ECO" (section Own checks on the final database), and the Vt
 mix is from the run record "Vt mix of the final database (R23)". Figures marked
 "final views" were read from the written files. Per-Vt leakage is still that of

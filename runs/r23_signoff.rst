@@ -1,5 +1,5 @@
-R23 and R24: whole sign-off of the GDS after the ECO
-====================================================
+R23 to R25: whole sign-off of the GDS after the ECO
+===================================================
 
 The ECO database of R22 was taken to GDS with the Makefile's finish commands (``do-finish
 do-gds`` and the stage reports in both modes, 10.5 min for the GDS), and the hand-off views were
@@ -101,6 +101,25 @@ Figures
    * - cells
      - 142,987 logic cells
      - 143,291 logic cells, 26,610 um2, 54.4% of the core
+
+R25: the release bars
+---------------------
+
+``signoff run signoff/dbf.toml --release -j 6`` ran on the same GDS from the configuration of
+commit 617c4e0, started while R24 was still running, with up to 48 GB of swap in use. It took
+72 min:
+
+.. code-block:: text
+
+   FAIL  rtl          ... read_slang: yosys had not finished after 15 minutes (patience = 3 triples every time-out)
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL dbf (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, and ``record`` found the figures within its bounds of
+``runs/signoff.csv``. The ``rtl`` check's synthesis of the RTL through ``read_slang`` held about
+18 GB while the machine swapped, and it passed in R23 and R24 with the same files, so the failure
+is a time-out of that run, not a finding on the design. The release run has not been made
+again.
 
 Own checks on the final database
 --------------------------------

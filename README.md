@@ -7,58 +7,62 @@ with error feedback and dither, and returns it on a second stream with a
 statistics packet after each stripe. It is one flat hardened block, `dbf`, in
 ASAP7 with RVT and LVT cells only, clocked at 850 MHz, with eight SRAM macros.
 
-![Routed layout of run R18: logic west, the eight SRAM macros east in four columns with the channels and the corridor between them](runs/route.png)
+![Final routed layout after the ECO (runs R22 and R23): logic west, the eight SRAM macros east in four columns with the channels and the corridor between them](runs/route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
-[doc/interface.rst](doc/interface.rst) and the review of the plan
+[doc/interface.rst](doc/interface.rst), the integration notes
+[doc/integration.rst](doc/integration.rst) and the review of the plan
 [doc/design_review.rst](doc/design_review.rst). Run records are in
 [runs/](runs/), with the table of runs in [runs/runs.csv](runs/runs.csv).
 
 ## Status
 
-The design is **not signed off**. The latest complete layout is R18's, routed
-with no router violation and taken to GDS without its routed-database ECO. Its
-whole sign-off (run R21) ends in SIGNOFF FAIL on four classes: hold at FF
-(-16.1 ps on 20 endpoints), setup at SS (-13.9 ps on one endpoint), slew at SS
-(19 pins) and clock-pin slew at TT (10 pins, worst 65.1 ps). Static IR drop,
-R16's worst class, now passes at 1.53% and 1.17%, and `scan_out` is known and
-low after reset on the final netlist. The ECO that repairs the four remaining
-classes (run R19) reads the same figures as the sign-off from its own
-extraction and makes its edits (287 hold buffers, 14 slew buffers, one cell to
-LVT, three clock leaves split), but its router stopped twice on pins without an
-access point on nets that it had not touched (DRT-1231). With those nets
-cleared, its last attempt ran the whole first sweep (1,864 markers) and was
-stopped for time in its first repair step. There is one level, so the flat
-timing of `dbf` is the level's own timing.
+The layout after its routed-database ECO gives SIGNOFF PASS in both modes at
+every corner (run R24), but the block is **not signed off**: that needs one
+`make signoff` run from a clean checkout, which has not been made (about 9 h
+of run time on this machine, see Open). The GDS that passed was made by the
+same scripts stage by stage.
 
-Each figure names its run. Runs R14 to R16 use the RTL of commit 02eafd8 with
-the flow of commit 973fb84 (R15's second routing pass ran the step schedule of
-commit 686689c), and R16 is the sign-off of R15's GDS. R17 measured the
-router's memory on R14's global-route database. R18 uses the same RTL with the
-flow of commit 24577b2, R19 is its ECO with the flow of commit b1563a0, and R20
-and R21 are sign-offs of R18's GDS before the ECO (R21 whole, with
-`--record`, from the files of commit b1563a0). Bench figures are from R21's `bench`,
-`coverage` and `mutants` checks.
+R18's routed block went through the ECO (R22: 287 hold buffers, 14 slew
+buffers, one cell to LVT, three clock leaves split, routed again to zero
+router markers), then to GDS. The whole sign-off of that GDS (R23) passed
+every check of the design and failed only on four rows of `signoff/pending`
+under which nothing failed any more. With those rows removed, the same GDS
+was signed off again (R24): SIGNOFF PASS, 28 checks passed and 6 not
+applicable, in 85 min at `-j 14`, with every figure equal to R23's. The
+project's own checks pass on the final database, and the hand-off views
+written from it read back 6 of 6.
+
+Each figure names its run. R18 is the RTL of commit 02eafd8 with the flow of
+commit 24577b2 to the routed database. R19 and R22 are its ECO with the flow
+of commit d4d4799 (R22 routed the ECO's edit database of R19 to the end, at
+12 threads, with four nets cleared that the router had stopped on). R23 and
+R24 are whole sign-offs of the final GDS, R23 with the configuration of
+commit 46c9557 and R24 with that of commit 617c4e0, whose `signoff/pending`
+holds only the project's own rows. The own checks and the views ran on the
+same database. Bench figures are from R24's `bench`, `coverage` and `mutants`
+checks, which equal R23's.
 
 | target | required | measured | source |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, func | 1.176 ns, setup slack >= 0 | -13.9 ps on 1 of 81,887 endpoints; the ECO recovers +6.2 ps on it with one LVT swap (R19, not routed) | R21 |
-| hold at FF, func and shift | slack >= 0 | -16.1 ps on 20 of 81,886 endpoints, into luma bank 1's write-data registers; every SRAM input met (R16 missed 25 of them) | R21 |
-| input throughput, back-to-back stripes | `luma_per_cycle` >= 2.0 | 2.0000 | R21 `bench` (`test=workload`) |
-| longest line pass | <= 128 cycles (113 in the specification) | 113 | R21 `bench` (`test=workload`) |
-| function against the model | all bench runs pass | 12 of 12; gate-level runs on the synthesized and final netlists pass | R21 `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 100% and 100% | R21 `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors proved unable to reach the ports | R21 `mutants`, `formal/read_path.sby` |
-| size | 128,000 cells (the locked limit, corrected from the statement of work's estimate of 50,000) | 127,320 cells after synthesis, 142,987 logic cells in the GDS | R14, R18 |
-| die area | at most 71,104 um2 | 71,104 um2 (259.20 x 274.32 um), core 254.88 x 270.00 um | R21 |
-| no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none), 94.5% RVT of logic cells in the final database and the GDS | R18 Vt-mix report |
-| routing, DRC, LVS | clean | 0 rule violations, 0 shorts, 0 opens of 140,649 signal nets; DRC deck clean over 258 rules; LVS 0 shorts, 0 opens; 1.57 m of wire | R21 |
-| clock-pin slew at TT | <= 60 ps | 10 of 40,003 pins over, worst 65.1 ps (R16: 50, worst 122.0 ps) | R21 |
-| slew at every corner | Liberty's and the SDC's limits | 19 pins over 320 ps at SS, worst 387 ps, on chroma bank 0's read-data nets (R16: 181) | R21 |
-| static IR drop | <= 3% per rail | 1.53% on VDD (10.7 mV), 1.17% on VSS (8.18 mV), at the quarter chroma macro (R16: 5.9% and 6.1%) | R21, R20 |
-| power on the workload | recorded | 63.1 mW at TT, with the macros' power from the specification | R21 |
-| scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops; four-state run passes with `scan_out` low | R21 own checks |
-| sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks open | R21 |
+| core clock at SS 0.63 V 100 C, func | 1.176 ns, setup slack >= 0 | +4.9 ps (R21 before the ECO: -13.9 ps on 1 endpoint) | R23 |
+| hold at every corner, func and shift | slack >= 0 | +1.1 ps at FF, +12.8 ps at TT, +11.9 ps at SS (R21: -16.1 ps at FF on 20 endpoints) | R23 |
+| input throughput, back-to-back stripes | `luma_per_cycle` >= 2.0 | 2.0000 | R24 `bench` (`test=workload`) |
+| longest line pass | <= 128 cycles (113 in the specification) | 113 | R24 `bench` (`test=workload`) |
+| function against the model | all bench runs pass | 12 of 12; gate-level runs on the synthesized and final netlists pass | R24 `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 100% and 100% | R24 `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors proved unable to reach the ports | R24 `mutants`, `formal/read_path.sby` |
+| size | 128,000 cells (the locked limit, corrected from the statement of work's estimate of 50,000) | 127,320 cells after synthesis, 143,291 logic cells in the GDS | R14, R23 |
+| die area | at most 71,104 um2 | 71,104 um2 (259.20 x 274.32 um), core 254.88 x 270.00 um | R23 |
+| no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none), 94.5% RVT of logic cells in the final database and the GDS | Vt mix of the final database (R23) |
+| routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens of 140,953 signal nets; DRC deck clean over 258 rules; LVS 0 shorts, 0 opens; 1.57 m of wire | R23 |
+| clock-pin slew at TT | <= 60 ps | 0 of 40,003 pins over, worst 45.2 ps (R21: 10 over, worst 65.1 ps) | R23 |
+| slew at every corner | Liberty's and the SDC's limits | 0 pins over; worst 317.4 ps at SS against 320 ps (R21: 19 pins over) | R23 |
+| static IR drop | <= 3% per rail | 1.53% on VDD (10.7 mV), 1.17% on VSS (8.18 mV), at the quarter chroma macro (R16: 5.9% and 6.1%) | R23 |
+| power on the workload | recorded | 63.1 mW at TT, with the macros' power from the specification | R23 |
+| scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops; four-state run passes with `scan_out` low | R23 own checks |
+| hand-off views | written from the final database and read back | 6 of 6 read-back checks pass, models within 63.5 ps (SS), 33.2 ps (FF) and 67.3 ps (`shift`) of the signed-off block | R23 read-back |
+| sign-off in both modes | SIGNOFF PASS from one `make signoff` run from a clean checkout | SIGNOFF PASS on the final GDS (R23 failed only on four stale pending rows); `make signoff` from a clean checkout not run | R23, R24 |
 
 ## RTL freeze
 
@@ -95,78 +99,97 @@ Closed:
   radii. The luma stream's proofs run on Z3, which finishes the one at
   `RADIUS` 9 in about 12 minutes where Yices did not finish in 30.
 - Static IR drop (R16's worst class): M6 strap pairs over each macro join the
-  wall's M5 straps to M7. Sign-off reads 1.53% and 1.17% (R20, R21), as the
+  wall's M5 straps to M7. Sign-off reads 1.53% and 1.17% (R20, R23), as the
   flow's own estimate at global route had (R18).
 - `scan_out` after reset: the AND with `scan_en` ahead of each `scan_out` at
-  scan stitching; the four-state run passes on the final netlist (R21 own
+  scan stitching; the four-state run passes on the final netlist (R23 own
   checks).
 - Hold at the SRAM inputs: the lead set at FF and the macro inputs repaired at
-  global route with a 30 ps margin. No macro input misses hold at any corner
-  (R21).
-- Whole sign-off of R18's GDS before the ECO (run R21), with
-  `runs/signoff.csv` written by `--record`: 24 checks pass, among them
-  routing, drc, lvs, rtl, equiv, gatesim, mutants, crossings, grid, ir and
-  power. Its verdict was SIGNOFF FAIL, on the four open classes and on two
-  stale pending rows (the drop row, under which nothing failed, and no row yet
-  for setup); signoff/pending has been brought up to date since, so the same
-  results would now read SIGNOFF OPEN. That has not been run.
-- Own checks on that final database: scan shift of all eight chains, the
+  global route with a 30 ps margin (R18), and no macro input misses hold at
+  any corner (R21, R23).
+- Setup at SS, hold at FF, slew at SS and clock-pin slew at TT, the four
+  classes left after detailed routing (R21), by the routed-database ECO
+  ([runs/r22_eco.rst](runs/r22_eco.rst)). `make eco` extracts the routed block
+  in a session of its own (extraction in the editing session rewrote every
+  wire, R19), repairs from that extraction, clears the nets whose pins the
+  router cannot reach (DRT-1231) and routes again, up to four attempts, and
+  writes `eco.rpt` with the slack before and after. Sign-off of the result
+  (R23): +4.9 ps setup at SS, +1.1 ps hold at FF, 0 slew and 0 clock-pin
+  misses ([runs/r23_signoff.rst](runs/r23_signoff.rst)).
+- Whole sign-off of the final GDS (R23, R24) with `runs/signoff.csv` written
+  by `--record`; every check of the design passes.
+- Own checks on the final database: scan shift of all eight chains, the
   four-state reset run, the Vt-mix report
-  ([runs/vt_mix_r18.rst](runs/vt_mix_r18.rst)), the floorplan and scan check
+  ([runs/vt_mix_r23.rst](runs/vt_mix_r23.rst)), the floorplan and scan check
   and its bad input. Each own check has been seen failing on a bad input.
-- Hand-off views of R18's layout before the ECO and their read-back as a chip
-  team would ([runs/views_r18_readback.rst](runs/views_r18_readback.rst)),
-  with the `shift` model now written.
+- Hand-off views of the final database and their read-back as a chip team
+  would, 6 of 6 ([runs/views_r23_readback.rst](runs/views_r23_readback.rst)).
+  The `shift` model now has the scan arcs: its view session holds `scan_en`
+  at the pins that it selects and leaves the clock gates' SE pins free, since
+  OpenSTA drops a clock gate's clock arcs with SE held at 1
+  ([runs/views_r18_readback.rst](runs/views_r18_readback.rst)). The self-test
+  breaks the views in 10 ways and each check fails as it should.
 - Constraints for `func` and `shift`, platform set-up without SLVT, synthesis,
   scan swap and stitching, floorplan, power grid, placement, clock tree with
   scan reorder and SRAM clock branches, global routing with no overflow and
   detailed routing to zero router violations.
 
-Open (each is listed in [signoff/pending](signoff/pending) where a check sees it):
+Open (each is listed in [signoff/pending](signoff/pending)):
 
-- The ECO on R18's routed block (run R19) has not finished, so the four
-  timing and slew classes stay open with R21's figures. Its first two
-  attempts found that `extract_parasitics` rewrites every routed wire of the
-  database it runs on (the router then saw 3,065,341 markers by 30% of its
-  first sweep), and extraction now runs in a session of its own. Its router
-  then stopped with DRT-1231 on one pin and, after that net was cleared, on
-  three more (all on nets that the ECO did not touch). `make eco` now clears
-  such nets and routes again, up to four attempts. The last attempt ran its
-  whole first sweep without a stop (1,864 markers, 50 min, 47.8 GB peak) and
-  was stopped for time in its first repair step.
-- Hold at FF: -16.1 ps on 20 endpoints into luma bank 1's write-data
-  registers (R21). The ECO adds 287 hold buffers for it.
-- Setup at SS: -13.9 ps on one endpoint in the quarter loader (R21). The ECO
-  recovers it with one cell swapped to LVT.
-- Slew at SS: 19 pins on chroma bank 0's read-data nets, driven straight by
-  the macro's output pins (R21). The ECO buffers them.
-- Clock-pin slew at TT: 10 pins on two leaves, worst 65.1 ps (R21). The ECO
-  splits three leaves.
+- `make signoff` has not run end to end in one invocation from a clean
+  checkout (`flow:make_signoff`), so the block is not signed off and release
+  1.0 is not made. The sum of its stages' measured times is about 9 h:
+  synthesis 8 min, floorplan to global route with its screens 90 min (R18),
+  detailed routing about 3 h (R15, R18), the ECO about 2 h with the router
+  stops of R19 (its routing alone took 99 min in R22), finish, reports and
+  views 26 min, sign-off 73 min (R23) and own checks and read-back 20 min.
+  The final GDS was made by the same scripts stage by stage, with the ECO's
+  routing continued from its edit database at 12 threads where the Makefile
+  pins 8 (R22).
+- `signoff run --release` on the final GDS (R25) failed on `rtl` alone: the
+  `read_slang` synthesis timed out after 15 minutes while R24 ran beside it
+  and the machine swapped. It passed in R23 and R24, and the release run has
+  not been made again.
 - The detailed router needs about 47 GB resident at any thread count (run R17:
   41.0, 41.1 and 42.0 GB at 20% of its first iteration at 2, 4 and 8 threads),
   because it keeps a whole batch of clip workers until the batch ends. The
-  ECO's router held 44 to 46 GB (R19). This machine has about 44 GB without
-  swap, so routing runs at 8 threads with swap, and `make signoff` on a
-  machine without swap will stop in detailed routing (`route:memory`).
-- `make signoff` has not run end to end in one invocation, and a run from a
-  clean checkout has not been made. The sum of its stages' measured times is
-  about 8 h: synthesis 9 min, floorplan to global route with its screens
-  90 min (R18), routing 189 min (R15), the ECO about 80 min when its router
-  runs through (R19, estimate), finish 18 min, views 4 min, sign-off 77 min
-  (R16) and own checks 10 min (R21). That does not fit the time that one run
-  on this machine has.
-- The views read-back fails on the `shift` model, which has no arcs at
-  `scan_in` and `scan_out` because OpenSTA keeps no rising CLK to GCLK arc in
-  the clock gates with `scan_en` at 1 (R18 read-back). The Liberty models
-  carry no derate and read up to 63.5 ps optimistic at SS.
-- CI takes about 31 minutes against the 20-minute aim; the latest rehearsal
-  on a fresh clone with an empty HOME (commit b1563a0) passed in 32.2 minutes
-  while the ECO's router ran beside it. Its critical path is the flow through
-  placement (synthesis about 9 minutes, placement 19), which runs once; the
-  checks and proofs run beside it and end earlier. No repeated work was found
-  to remove.
+  ECO's router peaked at 47.7 GB (R22). This machine has about 44 GB without
+  swap, so routing runs with swap, and `make signoff` on a machine without
+  swap will stop in detailed routing (`route:memory`).
+- The cause of the router's stops on pins without an access point (DRT-1231,
+  R19) on nets that the ECO did not touch was not found. `make eco` works
+  round them by clearing those nets and routing again, which costs a partial
+  sweep each.
+- Thin margins in the final layout: hold +1.1 ps at FF and slew 317.4 ps
+  against 320 ps at SS (R23). The Liberty models carry no derate and read up
+  to 67.3 ps optimistic against the signed-off block (R23 read-back).
+- CI takes 30 to 36 minutes against the 20-minute aim; the latest rehearsal
+  on a fresh clone with an empty HOME (commit 46c9557) passed in 35.5 minutes
+  while the sign-off of R23 ran beside it. Its critical path is the flow
+  through placement (synthesis about 8 minutes, global placement 11 to 14
+  and detailed placement with its improvement passes 5.5 to 6.5), which runs
+  once; the checks and proofs run beside it and end earlier. No repeated work was found
+  to remove without changing the placement that the layout is built from.
 - The plan's double-width clock trunk cannot be drawn in this kit (runs R12 and
-  R13); the trunk has double spacing at the layers' own width.
+  R13); the trunk has double spacing at the layers' own width
+  (`clock:trunk_width`).
+
+## Release 1.0
+
+Release 1.0 is not made. It is to be the first commit at which one `make
+signoff` run from a clean checkout gives SIGNOFF PASS with every own check
+passing, and the README's figures are to come from that run. The candidate is
+the layout of R22 to R24: its hand-off (`make views` into `build/views`) holds
+the GDS with the SRAM macros as empty cells that the chip must merge, the
+final netlist, its SPEF, the abstract LEF, Liberty models in `func` at SS and
+FF and in `shift` at SS, and the written SDC of each session; doc/integration.rst
+says how to place and sign off two copies. `signoff run signoff/dbf.toml
+--release` on that GDS ran once (R25), beside R24 while the machine was
+swapping:
+SIGNOFF FAIL, 28 passed, with `rtl` failing because its `read_slang`
+synthesis had not finished within its 15-minute time-out (the same step passed
+in R23 and R24). Every other check passed, `record` among them. It has not
+been run again.
 
 ## Building and testing
 
