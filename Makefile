@@ -3,13 +3,14 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 NUM_CORES := 8
-# Detailed routing holds about 3 GB a thread here (12 threads ran out of 47 GB), so it keeps to
-# 8. Counts are fixed, since the router's result depends on them.
+# Detailed routing runs in one session, step by step (flow/route.tcl), with clips of
+# ROUTE_CLIP_SIZE global-route cells, to ROUTE_ITERATIONS steps or until no marker is left. With
+# the router's own clips of 7 it held about 47 GB at any thread count, nearly all of it shared
+# (run R17); with 14 it peaked at 33.8 GB at 8 threads, with no sweep slower (R28). Counts are
+# fixed, since the router's result depends on them.
 ROUTE_CORES := 8
-# The router runs in two passes with a database between them: the flow's own step to the last
-# iteration ROUTE_FIRST_ITERATIONS (counted from 0), then flow/route_continue.tcl on that routed
-# database to ROUTE_ITERATIONS, or until no violation is left.
-ROUTE_FIRST_ITERATIONS := 1
+ROUTE_CLIP_SIZE := 14
+export ROUTE_CLIP_SIZE
 ROUTE_ITERATIONS ?= 64
 # Creating this file cuts the second pass, or the ECO's routing, after its current step.
 ROUTE_STOP_FILE := $(abspath build/flow/route.stop)
@@ -43,8 +44,7 @@ CTS_INPUTS := flow/config.mk flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow
     flow/shift_hold.tcl flow/report_stage.tcl \
     constraints/func.sdc constraints/shift.sdc
 GRT_INPUTS := flow/config.mk flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
-ROUTE_FIRST_INPUTS := flow/config.mk flow/route.mk flow/pre_detail_route.tcl
-ROUTE_INPUTS := $(ROUTE_FIRST_INPUTS) flow/route_continue.tcl flow/route_steps.tcl
+ROUTE_INPUTS := flow/config.mk flow/route.mk flow/pre_detail_route.tcl flow/route.tcl flow/route_steps.tcl
 ECO_INPUTS := flow/config.mk flow/route.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_unblock.tcl flow/eco_record.tcl flow/route_steps.tcl flow/fastroute.tcl constraints/func.sdc
 FINISH_INPUTS := flow/config.mk flow/route.mk flow/pre_final_report.tcl
 
@@ -78,12 +78,10 @@ INPUTS_cts = $(CTS_INPUTS)
 SETTINGS_cts = $(DONT_USE)
 INPUTS_grt = $(GRT_INPUTS)
 SETTINGS_grt = $(DONT_USE)
-INPUTS_route_first = $(ROUTE_FIRST_INPUTS)
-SETTINGS_route_first = $(ROUTE_CORES) $(ROUTE_FIRST_ITERATIONS)
 INPUTS_route = $(ROUTE_INPUTS)
-SETTINGS_route = $(ROUTE_CORES) $(ROUTE_ITERATIONS)
+SETTINGS_route = $(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLIP_SIZE)
 INPUTS_eco = $(ECO_INPUTS)
-SETTINGS_eco = $(ROUTE_CORES) $(ROUTE_ITERATIONS) $(DONT_USE)
+SETTINGS_eco = $(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLIP_SIZE) $(DONT_USE)
 INPUTS_finish = $(FINISH_INPUTS)
 
 $(PLATFORM_DIR)/.done: $(STAMPS)/platform.sum
@@ -136,15 +134,11 @@ grt-screens:
 	@grep -h "^clock_leaves:\|^ir_estimate:" $(FLOW)/reports/clock_leaves_grt.txt $(FLOW)/ir_estimate_grt.log || true
 	@cat $(FLOW)/reports/screens.txt
 
-$(FLOW)/route_first.odb: $(FLOW)/grt.odb $(STAMPS)/route_first.sum
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_FIRST_ITERATIONS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route
-	cp $(RESULTS)/5_2_route.odb $@
-
-$(FLOW)/routed.odb: $(FLOW)/route_first.odb $(STAMPS)/route.sum
+$(FLOW)/routed.odb: $(FLOW)/grt.odb $(STAMPS)/route.sum
 	rm -f $(ROUTE_STOP_FILE)
-	cp $(FLOW)/route_first.odb $(RESULTS)/5_2_route_first.odb
+	cp $(FLOW)/grt.odb $(RESULTS)/5_1_grt.odb
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) DONT_USE_CELLS="$(DONT_USE)" \
-	    RUN_SCRIPT=$(abspath flow/route_continue.tcl) RUN_LOG_NAME_STEM=5_2_route_continue run
+	    RUN_SCRIPT=$(abspath flow/route.tcl) RUN_LOG_NAME_STEM=5_2_route run
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 

@@ -15,7 +15,7 @@ to GDS, and the hand-off views were written from it by the sessions of
 views by the read-back scripts (``scripts/views/run.sh``), recorded in the run
 record "R23 views: read-back of the final views". Figures marked "R23 own
 checks" are from the project's four-state, scan shift and floorplan checks on
-the final database, recorded in the run record "R23 to R25: whole sign-off of
+the final database, recorded in the run record "R23 to R26: whole sign-off of
 the GDS after the ECO" (section Own checks on the final database), and the Vt
 mix is from the run record "Vt mix of the final database (R23)". Figures marked
 "final views" were read from the written files. Per-Vt leakage is still that of
@@ -479,16 +479,20 @@ From a clean checkout:
 #. ``make platform`` runs ``flow/setup_platform.sh`` and builds the kit copy
    in ``build/platform/asap7`` with RVT and LVT cells only (no SLVT).
 #. ``make views`` runs the flow from synthesis through the routed-database ECO
-   to the GDS and writes the views. R15's detailed route alone took 3 h 9 min
-   and about 49 GB resident plus 20 GB of swap, and R22's routing of the ECO
-   took 99 min with 47.7 GB peak resident and up to 35 GB of swap.
+   to the GDS and writes the views. The detailed router now works on clips of
+   14 global-route cells (``ROUTE_CLIP_SIZE``): on R18's global route it took
+   1 h 55 min to zero markers with 33.8 GB peak resident and no swap (R28),
+   where the router's own clips of 7 had needed about 3 h 38 min, 47.8 GB and
+   swap (R18). The ECO's routing uses the same clips (R29).
 #. ``scripts/views/run.sh`` reads the views back, and
    ``scripts/views/run.sh --self-test`` shows that it fails on bad views.
 
 The final views were written by the sessions of ``make views`` and the GDS by
 its finish commands, but the ECO's routing was continued by hand from the ECO's
-edit database (R22). ``make views`` from a clean checkout has not been run in
-one invocation.
+edit database (R22), both with clips of 7 before the change above; ``make
+views`` from a clean checkout would route the block with clips of 14, and that
+layout has not been taken through the ECO or signed off. ``make views`` from a
+clean checkout has not been run in one invocation.
 
 Open points
 -----------
@@ -497,8 +501,9 @@ Open points
   four rows of ``signoff/pending`` (hold, setup at SS, slew and clock-pin
   slew) no longer had anything failing under them. The rows have been removed
   and the sign-off of the same GDS (R24) gave SIGNOFF PASS with the same
-  figures. ``make signoff`` from a clean checkout in one invocation has not
-  been run, so the block is not signed off yet.
+  figures, also with the release bars (R26). ``make signoff`` from a clean
+  checkout in one invocation has not been run, so the block is not signed off
+  yet.
 * The margins are thin: hold at FF is +1.1 ps in both modes, the worst slew
   at SS is 317.4 ps against the limit of 320 ps and setup at SS is +4.9 ps
   (R23). The hold and slew figures rest on the sign-off's own extraction, with

@@ -1,5 +1,6 @@
 # ECO ROUTE
-# Routes the nets that the ECO cleared, in the same steps as the second routing pass.
+# Routes the nets that the ECO cleared, in the steps of route_steps.tcl from a sweep that adds what
+# is missing.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_steps.tcl]
 source [file join [file dirname [info script]] eco_record.tcl]
@@ -11,7 +12,7 @@ detailed_route -single_step_dr \
     -output_maze $::env(RESULTS_DIR)/maze.log \
     -or_seed $::env(OR_SEED) \
     -verbose 1
-route_steps $::env(DETAILED_ROUTE_END_ITERATION)
+route_steps $::env(DETAILED_ROUTE_END_ITERATION) missing
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"

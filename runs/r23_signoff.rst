@@ -1,4 +1,4 @@
-R23 to R25: whole sign-off of the GDS after the ECO
+R23 to R26: whole sign-off of the GDS after the ECO
 ===================================================
 
 The ECO database of R22 was taken to GDS with the Makefile's finish commands (``do-finish
@@ -118,8 +118,27 @@ commit 617c4e0, started while R24 was still running, with up to 48 GB of swap in
 Every other check passed, and ``record`` found the figures within its bounds of
 ``runs/signoff.csv``. The ``rtl`` check's synthesis of the RTL through ``read_slang`` held about
 18 GB while the machine swapped, and it passed in R23 and R24 with the same files, so the failure
-is a time-out of that run, not a finding on the design. The release run has not been made
-again.
+is a time-out of that run, not a finding on the design.
+
+R26: the release bars again
+---------------------------
+
+``signoff run signoff/dbf.toml --release -j 14`` ran again on the same GDS from the
+configuration of commit c561e13 (the same ``signoff/dbf.toml``, limits and ``signoff/pending``
+as 617c4e0), with nothing else running on the machine. It took 89 min; the ``read_slang``
+synthesis of ``rtl`` held about 20 GB and finished within its time-out:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 2398 s
+   PASS  routing      6 of 6 items passed, 5264 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are R24's (setup +4.859 ps at SS, hold +1.088 ps at FF, power 63.08 mW, 1.5723 m of
+wire, 26,610 um2 of cells). The release bars therefore pass on the GDS of R22, which the
+committed scripts made stage by stage; it is still not the verdict of one ``make signoff`` run
+from a clean checkout.
 
 Own checks on the final database
 --------------------------------

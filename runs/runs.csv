@@ -24,3 +24,5 @@ r22,d4d4799 (database of r19),routed-database ECO routed to the end,4.9,0.0,1.1,
 r23,46c9557 (layout of r22),finish and whole sign-off,4.9,0.0,1.1,,0,26610,"SIGNOFF FAIL only on four pending rows with nothing failing under them; every design check passes: slew 0 over (worst 317.4 of 320 ps at SS), clock-pin slew 0 of 40003 over (worst 45.2 ps), drop 1.53% and 1.17%, power 63.1 mW, routing 0 shorts and opens of 140953 nets, drc and lvs clean; own checks pass (four-state, scan shift 8 of 8, floorplan, Vt mix); views read back 6 of 6"
 r24,617c4e0 (layout of r22),whole sign-off,4.9,0.0,1.1,,0,26610,"SIGNOFF PASS, 28 passed, 6 not applicable; figures equal to r23; 85 min at -j 14; not a make signoff run from a clean checkout"
 r25,617c4e0 (layout of r22),sign-off with --release,4.9,0.0,1.1,,0,26610,"SIGNOFF FAIL on rtl alone: read_slang synthesis timed out after 15 min while r24 ran beside it and the machine swapped (passed in r23 and r24); 28 passed, record within bounds; not run again"
+r26,c561e13 (layout of r22),sign-off with --release again,4.9,0.0,1.1,,0,26610,"SIGNOFF PASS with the release bars, 29 passed, 5 not applicable; rtl passed (its read_slang synthesis finished in time with the machine to itself); figures equal to r24; 89 min at -j 14"
+r27,d4d4799 (databases of r18 and r19),DRT-1231 diagnosis,,,,,,,"no router run: pin access found an access point for every pin (0 without); the stops came inside the first sweep; each of the four instances kept its place and one preferred access point, and all 89 cells beside them are unchanged by the ECO; cause inside the router, not found"

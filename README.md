@@ -62,7 +62,7 @@ checks, which equal R23's.
 | power on the workload | recorded | 63.1 mW at TT, with the macros' power from the specification | R23 |
 | scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops; four-state run passes with `scan_out` low | R23 own checks |
 | hand-off views | written from the final database and read back | 6 of 6 read-back checks pass, models within 63.5 ps (SS), 33.2 ps (FF) and 67.3 ps (`shift`) of the signed-off block | R23 read-back |
-| sign-off in both modes | SIGNOFF PASS from one `make signoff` run from a clean checkout | SIGNOFF PASS on the final GDS (R23 failed only on four stale pending rows); `make signoff` from a clean checkout not run | R23, R24 |
+| sign-off in both modes | SIGNOFF PASS from one `make signoff` run from a clean checkout | SIGNOFF PASS on the final GDS (R23 failed only on four stale pending rows), also with the release bars (R26); `make signoff` from a clean checkout not run | R23, R24, R26 |
 
 ## RTL freeze
 
@@ -117,7 +117,8 @@ Closed:
   (R23): +4.9 ps setup at SS, +1.1 ps hold at FF, 0 slew and 0 clock-pin
   misses ([runs/r23_signoff.rst](runs/r23_signoff.rst)).
 - Whole sign-off of the final GDS (R23, R24) with `runs/signoff.csv` written
-  by `--record`; every check of the design passes.
+  by `--record`; every check of the design passes. With the release bars
+  (`--release`, R26) the same GDS gives SIGNOFF PASS, 29 checks passed.
 - Own checks on the final database: scan shift of all eight chains, the
   four-state reset run, the Vt-mix report
   ([runs/vt_mix_r23.rst](runs/vt_mix_r23.rst)), the floorplan and scan check
@@ -146,10 +147,6 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   The final GDS was made by the same scripts stage by stage, with the ECO's
   routing continued from its edit database at 12 threads where the Makefile
   pins 8 (R22).
-- `signoff run --release` on the final GDS (R25) failed on `rtl` alone: the
-  `read_slang` synthesis timed out after 15 minutes while R24 ran beside it
-  and the machine swapped. It passed in R23 and R24, and the release run has
-  not been made again.
 - The detailed router needs about 47 GB resident at any thread count (run R17:
   41.0, 41.1 and 42.0 GB at 20% of its first iteration at 2, 4 and 8 threads),
   because it keeps a whole batch of clip workers until the batch ends. The
@@ -157,9 +154,13 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   swap, so routing runs with swap, and `make signoff` on a machine without
   swap will stop in detailed routing (`route:memory`).
 - The cause of the router's stops on pins without an access point (DRT-1231,
-  R19) on nets that the ECO did not touch was not found. `make eco` works
-  round them by clearing those nets and routing again, which costs a partial
-  sweep each.
+  R19) on nets that the ECO did not touch was not found. R27 narrowed it down:
+  pin access in the same session had found an access point for every pin, the
+  stops came inside the router's first sweep, and each of the four scan flops
+  kept its place, its one preferred access point and all 89 cells beside it
+  through the ECO ([runs/r27_pin_access_probe.rst](runs/r27_pin_access_probe.rst)).
+  `make eco` works round them by clearing those nets and routing again, which
+  costs a partial sweep each.
 - Thin margins in the final layout: hold +1.1 ps at FF and slew 317.4 ps
   against 320 ps at SS (R23). The Liberty models carry no derate and read up
   to 67.3 ps optimistic against the signed-off block (R23 read-back).
@@ -184,12 +185,12 @@ the GDS with the SRAM macros as empty cells that the chip must merge, the
 final netlist, its SPEF, the abstract LEF, Liberty models in `func` at SS and
 FF and in `shift` at SS, and the written SDC of each session; doc/integration.rst
 says how to place and sign off two copies. `signoff run signoff/dbf.toml
---release` on that GDS ran once (R25), beside R24 while the machine was
-swapping:
-SIGNOFF FAIL, 28 passed, with `rtl` failing because its `read_slang`
-synthesis had not finished within its 15-minute time-out (the same step passed
-in R23 and R24). Every other check passed, `record` among them. It has not
-been run again.
+--release` on that GDS gives SIGNOFF PASS, 29 checks passed and 5 not
+applicable, in 89 min at `-j 14` (R26, configuration of commit c561e13, the
+machine to itself). Its first run (R25, beside R24 while the machine was
+swapping) had failed on `rtl` alone, because that check's `read_slang`
+synthesis had not finished within its 15-minute time-out
+([runs/r23_signoff.rst](runs/r23_signoff.rst)).
 
 ## Building and testing
 
@@ -202,7 +203,7 @@ pytest. The test command is `make ci`, which `.ci/run` calls.
 | --- | --- |
 | `make ci` | model tests, vector check, bench with coverage and mutants through `signoff`, SBY proofs, own checks and their bad inputs, the flow through placement, the floorplan check and its bad inputs, and `signoff run --early` on the placed database |
 | `make cases` | regenerates `tests/cases/` from the model for the top's `RADIUS` |
-| `make place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow to each stage; each stage runs again only when the content of its inputs changes. `grt` ends with the clock-leaf screen at TT and the drop estimate, `route` runs the router in two passes with a database between them, and `eco` repairs timing, slew and clock leaves on the routed database before `finish` makes the GDS |
+| `make place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow to each stage; each stage runs again only when the content of its inputs changes. `grt` ends with the clock-leaf screen at TT and the drop estimate, `route` runs the router in one session, step by step, on clips of 14 global-route cells, and `eco` repairs timing, slew and clock leaves on the routed database before `finish` makes the GDS |
 | `make views` | hand-off views in `build/views`: GDS, netlist, SPEF, LEF, Liberty per corner and mode and the written SDC per mode |
 | `make views-check`, `make test-views-check` | read the views back as a chip team would, and the same on broken copies |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` (all checks, both modes, every corner, with `--record`) and the project's own checks on the final database |
