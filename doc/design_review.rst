@@ -116,8 +116,12 @@ change later, low a wrong figure in the plan.
      - The router's peak memory is measured on one iteration at 2, 4 and 8
        threads, which splits shared from per-thread memory, and the thread
        count is pinned from it. If the shared part alone does not fit, routing
-       stays as it is and the item is listed with its figures.
-     - router memory record R17 in runs/
+       stays as it is and the item is listed with its figures. The shared
+       part did not fit (R17); it follows the clips the router holds at once,
+       and clips of 14 global-route cells instead of 7 bring the peak to
+       33.8 GB for the route and 34.2 GB for the ECO's routing at 8 threads,
+       without swap.
+     - router memory records R17, R28 and R29 in runs/
    * - A leaf that meets 60 ps of clock-pin slew only by its drive fails on a
        long leaf wire. Nine clock pins of about 0.6 fF each are far below a
        BUFx8's load, so the 122 ps came from the wire.

@@ -18,10 +18,13 @@ The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 ## Status
 
 The layout after its routed-database ECO gives SIGNOFF PASS in both modes at
-every corner (run R24), but the block is **not signed off**: that needs one
-`make signoff` run from a clean checkout, which has not been made (about 9 h
-of run time on this machine, see Open). The GDS that passed was made by the
-same scripts stage by stage.
+every corner (run R24), also with the release bars (R26), but the block is
+**not signed off**: that needs one `make signoff` run from a clean checkout,
+which has not been made (about 6 h 40 min of run time on this machine, see
+Open). The GDS that passed was made by the same scripts stage by stage, before
+detailed routing moved to clips of 14 global-route cells (R28, R29), which
+brought the router within the machine's memory without swap; a layout routed
+that way has not been through the ECO's edits or sign-off.
 
 R18's routed block went through the ECO (R22: 287 hold buffers, 14 slew
 buffers, one cell to LVT, three clock leaves split, routed again to zero
@@ -39,8 +42,10 @@ of commit d4d4799 (R22 routed the ECO's edit database of R19 to the end, at
 12 threads, with four nets cleared that the router had stopped on). R23 and
 R24 are whole sign-offs of the final GDS, R23 with the configuration of
 commit 46c9557 and R24 with that of commit 617c4e0, whose `signoff/pending`
-holds only the project's own rows. The own checks and the views ran on the
-same database. Bench figures are from R24's `bench`, `coverage` and `mutants`
+holds only the project's own rows; R26, the run with the release bars, used
+the configuration of commit c561e13. The own checks and the views ran on the
+same database. R28 and R29 measured routing on 14-cell clips with the flow of
+commit 5221348 (R28 with a script of the same steps, see its record). Bench figures are from R24's `bench`, `coverage` and `mutants`
 checks, which equal R23's.
 
 | target | required | measured | source |
@@ -130,6 +135,19 @@ Closed:
   OpenSTA drops a clock gate's clock arcs with SE held at 1
   ([runs/views_r18_readback.rst](runs/views_r18_readback.rst)). The self-test
   breaks the views in 10 ways and each check fails as it should.
+- Router memory (`route:memory`, listed since R17): the router holds every
+  clip of a quarter of the die until that quarter ends, so with its own clips of 7
+  global-route cells it needed about 47 GB at any thread count (R17), more
+  than the 44 GB that the machine has without swap. The flow now routes in
+  one session on clips of 14 (`ROUTE_CLIP_SIZE`), at the 8 threads pinned
+  before. From R18's global route it reached zero markers in 1 h 55 min with
+  33.8 GB peak and no swap, against 47.8 GB with swap and about 3 h 38 min in
+  two passes (R28, [runs/r28_route_clip.rst](runs/r28_route_clip.rst)). The
+  ECO's routing of R19's edits took 52 min with 34.2 GB peak and no swap
+  against 99 min, 47.7 GB and swap in R22, with the same slack within 0.7 ps
+  (R29, [runs/r29_eco_route_clip.rst](runs/r29_eco_route_clip.rst)). Neither
+  database was taken further; the signed-off layout was routed with clips of
+  7.
 - Constraints for `func` and `shift`, platform set-up without SLVT, synthesis,
   scan swap and stitching, floorplan, power grid, placement, clock tree with
   scan reorder and SRAM clock branches, global routing with no overflow and
@@ -139,20 +157,14 @@ Open (each is listed in [signoff/pending](signoff/pending)):
 
 - `make signoff` has not run end to end in one invocation from a clean
   checkout (`flow:make_signoff`), so the block is not signed off and release
-  1.0 is not made. The sum of its stages' measured times is about 9 h:
-  synthesis 8 min, floorplan to global route with its screens 90 min (R18),
-  detailed routing about 3 h (R15, R18), the ECO about 2 h with the router
-  stops of R19 (its routing alone took 99 min in R22), finish, reports and
-  views 26 min, sign-off 73 min (R23) and own checks and read-back 20 min.
-  The final GDS was made by the same scripts stage by stage, with the ECO's
-  routing continued from its edit database at 12 threads where the Makefile
-  pins 8 (R22).
-- The detailed router needs about 47 GB resident at any thread count (run R17:
-  41.0, 41.1 and 42.0 GB at 20% of its first iteration at 2, 4 and 8 threads),
-  because it keeps a whole batch of clip workers until the batch ends. The
-  ECO's router peaked at 47.7 GB (R22). This machine has about 44 GB without
-  swap, so routing runs with swap, and `make signoff` on a machine without
-  swap will stop in detailed routing (`route:memory`).
+  1.0 is not made. With routing on 14-cell clips the sum of its stages'
+  measured times is about 6 h 40 min: synthesis 8 min, floorplan to global
+  route with its screens 90 min (R18), detailed routing 1 h 55 min (R28), the
+  ECO about 68 min with 52 min of routing (R29) and more for each DRT-1231
+  stop, finish, reports and views 26 min, sign-off 73 min (R23) and own checks
+  and read-back 20 min. The final GDS was made by the same scripts stage by
+  stage before the clip change, with the ECO's routing continued from its edit
+  database at 12 threads where the Makefile pins 8 (R22).
 - The cause of the router's stops on pins without an access point (DRT-1231,
   R19) on nets that the ECO did not touch was not found. R27 narrowed it down:
   pin access in the same session had found an access point for every pin, the
@@ -164,13 +176,17 @@ Open (each is listed in [signoff/pending](signoff/pending)):
 - Thin margins in the final layout: hold +1.1 ps at FF and slew 317.4 ps
   against 320 ps at SS (R23). The Liberty models carry no derate and read up
   to 67.3 ps optimistic against the signed-off block (R23 read-back).
-- CI takes 30 to 36 minutes against the 20-minute aim; the latest rehearsal
-  on a fresh clone with an empty HOME (commit 46c9557) passed in 35.5 minutes
-  while the sign-off of R23 ran beside it. Its critical path is the flow
-  through placement (synthesis about 8 minutes, global placement 11 to 14
-  and detailed placement with its improvement passes 5.5 to 6.5), which runs
-  once; the checks and proofs run beside it and end earlier. No repeated work was found
-  to remove without changing the placement that the layout is built from.
+- CI takes 30 to 39 minutes against the 20-minute aim. Its critical path is
+  the flow through placement (synthesis about 8 minutes, global placement 11
+  to 14 and detailed placement with its improvement passes 5.5 to 6.5), which
+  runs once; the checks and proofs run beside it. No repeated work was found
+  to remove without changing the placement that the layout is built from. The
+  rehearsal of commit 5221348 on a fresh clone with an empty HOME failed after
+  39 minutes: the pass sequencer's `quarter_radius6` proof on Yices, which
+  takes about 19 minutes alone, had not finished after the 30-minute limit
+  beside the bench and the flow. Every other step passed. The limit is now 45
+  minutes for every proof; a full rehearsal with it has not been run, only
+  the proofs (`make formal`) on a fresh clone.
 - The plan's double-width clock trunk cannot be drawn in this kit (runs R12 and
   R13); the trunk has double spacing at the layers' own width
   (`clock:trunk_width`).
