@@ -27,9 +27,10 @@ mutants:
 
 # FORMAL
 # Each proof runs from its own folder, since SBY resolves its files from there, and four run at a
-# time, the longest first. A proof that has not finished after 45 minutes fails. The longest,
-# pass_sequencer quarter_radius6 on Yices, takes about 19 minutes alone but did not finish in 30
-# in one CI run beside the bench and the flow, so the limit leaves room for a loaded machine.
+# time, the longest first. A proof that has not finished after 90 minutes fails. The longest,
+# pass_sequencer quarter_radius6 on Yices, took 19 minutes alone once, passed within 30 in four
+# CI runs, and then had not finished after 30 minutes in a CI run and after 32 with the machine
+# nearly idle, so the limit leaves CI (180 minutes) room for it.
 LINE_STORE_PROOFS := pass_sequencer:luma_radius6 pass_sequencer:quarter_radius9 pass_sequencer:quarter_radius6 \
     pass_sequencer:luma_radius9 stream_loader:luma_radius9 stream_loader:luma_radius8 read_path:luma_landing \
     pass_sequencer:chroma_radius6 \
@@ -46,12 +47,12 @@ formal:
 	$(MAKE) --no-print-directory -j 4 $(PROOF_STAMPS)
 
 $(FORMAL)/line_store/%.pass:
-	cd formal && timeout 2700 sby -f -d $(abspath $(FORMAL)/line_store/$*) $(PROOF_FILE_$*) $(PROOF_TASK_$*) \
+	cd formal && timeout 5400 sby -f -d $(abspath $(FORMAL)/line_store/$*) $(PROOF_FILE_$*) $(PROOF_TASK_$*) \
 	    > $(abspath $(FORMAL)/line_store/$*.log) 2>&1 || { tail -20 $(abspath $(FORMAL)/line_store/$*.log); exit 1; }
 	echo "PASS $*" | tee $@
 
 $(FORMAL)/handshake/%.pass:
-	cd formal/handshake && timeout 2700 sby -f -d $(abspath $(FORMAL)/handshake/$*) $(PROOF_FILE_$*) $(PROOF_TASK_$*) \
+	cd formal/handshake && timeout 5400 sby -f -d $(abspath $(FORMAL)/handshake/$*) $(PROOF_FILE_$*) $(PROOF_TASK_$*) \
 	    > $(abspath $(FORMAL)/handshake/$*.log) 2>&1 || { tail -20 $(abspath $(FORMAL)/handshake/$*.log); exit 1; }
 	echo "PASS $*" | tee $@
 

@@ -184,9 +184,12 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   rehearsal of commit 5221348 on a fresh clone with an empty HOME failed after
   39 minutes: the pass sequencer's `quarter_radius6` proof on Yices, which
   takes about 19 minutes alone, had not finished after the 30-minute limit
-  beside the bench and the flow. Every other step passed. The limit is now 45
-  minutes for every proof; a full rehearsal with it has not been run, only
-  the proofs (`make formal`) on a fresh clone.
+  beside the bench and the flow. Every other step passed. With a 45-minute
+  limit, `make formal` on a fresh clone passed 26 of 27 proofs, and the same
+  proof had still not finished after 32 minutes with the machine nearly idle;
+  it was stopped for time. Its time is not stable, and its cause was not
+  found. The limit is now 90 minutes for every proof, which CI's 180 minutes
+  allow; no rehearsal with it has been run.
 - The plan's double-width clock trunk cannot be drawn in this kit (runs R12 and
   R13); the trunk has double spacing at the layers' own width
   (`clock:trunk_width`).
