@@ -29,7 +29,7 @@ mutants:
 # Each proof runs from its own folder, since SBY resolves its files from there, and four run at a
 # time, the longest first. A proof that has not finished after 90 minutes fails. The longest,
 # pass_sequencer quarter_radius6 on Yices, took 19 minutes alone once, passed within 30 in four
-# CI runs, and then had not finished after 30 minutes in a CI run and after 32 with the machine
+# CI runs, and then had not finished after 30 minutes in a CI run and after 36 with the machine
 # nearly idle, so the limit leaves CI (180 minutes) room for it.
 LINE_STORE_PROOFS := pass_sequencer:luma_radius6 pass_sequencer:quarter_radius9 pass_sequencer:quarter_radius6 \
     pass_sequencer:luma_radius9 stream_loader:luma_radius9 stream_loader:luma_radius8 read_path:luma_landing \

@@ -186,7 +186,7 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   takes about 19 minutes alone, had not finished after the 30-minute limit
   beside the bench and the flow. Every other step passed. With a 45-minute
   limit, `make formal` on a fresh clone passed 26 of 27 proofs, and the same
-  proof had still not finished after 32 minutes with the machine nearly idle;
+  proof had still not finished after 36 minutes with the machine nearly idle;
   it was stopped for time. Its time is not stable, and its cause was not
   found. The limit is now 90 minutes for every proof, which CI's 180 minutes
   allow; no rehearsal with it has been run.
