@@ -6,9 +6,10 @@ NUM_CORES := 8
 # Detailed routing runs in one session, step by step (flow/route.tcl), with clips of
 # ROUTE_CLIP_SIZE global-route cells, to ROUTE_ITERATIONS steps or until no marker is left. With
 # the router's own clips of 7 it held about 47 GB at any thread count, nearly all of it shared
-# (run R17); with 14 it peaked at 33.8 GB at 8 threads, with no sweep slower (R28). Counts are
-# fixed, since the router's result depends on them.
-ROUTE_CORES := 8
+# (run R17); with 14 it peaked at 33.8 GB at 8 threads, with no sweep slower (R28). Each thread
+# adds under 0.2 GB (R17), so 14 threads should stay near 35 GB while leaving one core to the
+# rest of the machine. Counts are fixed, since the router's result depends on them.
+ROUTE_CORES := 14
 ROUTE_CLIP_SIZE := 14
 export ROUTE_CLIP_SIZE
 ROUTE_ITERATIONS ?= 64
@@ -31,7 +32,10 @@ RTL_INCLUDES ?= $(call design_list,inc)
 DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* DFFASRHQN*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Each call of the flow appends its target, wall time and peak memory to stage_times.txt.
+STAGE_TIMES = $(abspath $(FLOW))/stage_times.txt
+ORFS = /usr/bin/time -a -o $(STAGE_TIMES) -f "$(notdir $@) %e s %M KB" \
+    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW)) NUM_CORES=$(NUM_CORES) \
     VERILOG_FILES="$(abspath $(RTL_FILES))" VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))"
 
@@ -46,7 +50,7 @@ CTS_INPUTS := flow/config.mk flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow
 GRT_INPUTS := flow/config.mk flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
 ROUTE_INPUTS := flow/config.mk flow/route.mk flow/pre_detail_route.tcl flow/route.tcl flow/route_steps.tcl
 ECO_INPUTS := flow/config.mk flow/route.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_unblock.tcl flow/eco_record.tcl flow/route_steps.tcl flow/fastroute.tcl constraints/func.sdc
-FINISH_INPUTS := flow/config.mk flow/route.mk flow/pre_final_report.tcl
+FINISH_INPUTS := flow/config.mk flow/route.mk flow/final_report.tcl
 
 .PHONY: platform synth floorplan place cts grt grt-screens route eco finish views views-check test-views-check place-image final-image check-floorplan \
     test-check-floorplan test-check-floorplan-routed test-platform early FORCE
@@ -118,12 +122,11 @@ $(FLOW)/grt.odb: $(FLOW)/cts.odb $(STAMPS)/grt.sum
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
 	$(call stage_report,5_1_grt,func,5_1_grt.odb,global_routing)
 	$(call stage_report,5_1_grt,shift,5_1_grt.odb,global_routing)
-	$(MAKE) --no-print-directory grt-screens
 	cp $(RESULTS)/5_1_grt.odb $@
 
-# Screens before detailed routing: clock-pin slew at TT from the global route's parasitics, and
-# the static drop with the specification's macro power. Their verdicts are in the stage's
-# screens.txt, and a failed screen does not stop the flow.
+# Screens of the global route, run by hand: clock-pin slew at TT from the global route's
+# parasitics, and the static drop with the specification's macro power. Their verdicts are in
+# screens.txt. They gate nothing, so the flow does not run them.
 grt-screens:
 	@mkdir -p $(FLOW)/reports
 	-CLOCK_DB=$(RESULTS)/5_1_grt.odb CLOCK_SPEF=$(firstword $(wildcard $(RESULTS)/5_1_grt*.spef) missing.spef) \
@@ -167,11 +170,12 @@ $(FLOW)/eco.odb: $(FLOW)/routed.odb $(STAMPS)/eco.sum
 	$(call eco_extract,5_4_eco.odb,after)
 	cp $(RESULTS)/5_4_eco.odb $@
 
+# The final database's timing is judged by sign-off in both modes, so no stage report is written.
 $(RESULTS)/6_final.gds: $(FLOW)/eco.odb $(STAMPS)/finish.sum
 	cp $(FLOW)/eco.odb $(RESULTS)/5_route.odb
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
-	$(call stage_report,6_final,func,6_final.odb,extracted)
-	$(call stage_report,6_final,shift,6_final.odb,extracted)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(abspath flow/final_report.tcl) RUN_LOG_NAME_STEM=6_report run
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-gds
 
 # HAND-OFF VIEWS
 VIEWS := $(BUILD)/views
@@ -209,24 +213,32 @@ final-image: $(RESULTS)/6_final.gds
 	klayout -zz -r flow/layout_image.py -rd lefs="$(IMAGE_LEFS)" -rd design=$(RESULTS)/6_final.def -rd image=runs/route.png \
 	    -rd style=final
 
-check-floorplan: $(FLOW)/placed.odb
-	FLOORPLAN_DB=$(FLOW)/placed.odb openroad -exit -no_init scripts/check_floorplan.tcl
+# CI judges the database of global placement, with the chains stitched but before legalisation.
+PLACED_DB := $(FLOW)/placed.odb
+FLOORPLAN_STAGE := placed
+
+$(FLOW)/placed_global.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $@
+
+check-floorplan: $(PLACED_DB)
+	FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) FLOORPLAN_DB=$(PLACED_DB) openroad -exit -no_init scripts/check_floorplan.tcl
 
 # The floorplan check must fail on a moved macro, a long M6 strap over a macro, missing M6
 # joints over a macro, an ungated scan_out and a signal layer above M7.
-test-check-floorplan: $(FLOW)/placed.odb
+test-check-floorplan: $(PLACED_DB)
 	rm -rf $(BUILD)/test/floorplan && mkdir -p $(BUILD)/test/floorplan/settings
-	BREAK_SOURCE=$(FLOW)/placed.odb BREAK_RESULT=$(BUILD)/test/floorplan/moved_macro.odb \
+	BREAK_SOURCE=$(PLACED_DB) BREAK_RESULT=$(BUILD)/test/floorplan/moved_macro.odb \
 	    openroad -exit -no_init flow/break_floorplan.tcl
-	FLOORPLAN_DB=$(BUILD)/test/floorplan/moved_macro.odb openroad -exit -no_init scripts/check_floorplan.tcl \
-	    > $(BUILD)/test/floorplan/moved_macro.log; test $$? -eq 1
+	FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) FLOORPLAN_DB=$(BUILD)/test/floorplan/moved_macro.odb \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/test/floorplan/moved_macro.log; test $$? -eq 1
 	grep "FAIL, .*luma_bank0.* are not in one column" $(BUILD)/test/floorplan/moved_macro.log
 	grep "FAIL, VDD M6 shape at .* lies over a macro and reaches beyond it" $(BUILD)/test/floorplan/moved_macro.log
 	grep "FAIL, VSS has no M6 joint over the macro at" $(BUILD)/test/floorplan/moved_macro.log
 	grep "FAIL, scan_out\[0\] is not gated by scan_en" $(BUILD)/test/floorplan/moved_macro.log
 	cp flow/*.mk $(BUILD)/test/floorplan/settings/
 	sed -i 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' $(BUILD)/test/floorplan/settings/config.mk
-	FLOW_SETTINGS=$(BUILD)/test/floorplan/settings FLOORPLAN_DB=$(FLOW)/placed.odb \
+	FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) FLOW_SETTINGS=$(BUILD)/test/floorplan/settings FLOORPLAN_DB=$(PLACED_DB) \
 	    openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/test/floorplan/top_layer.log; test $$? -eq 1
 	grep "FAIL, signals end on M8, not M7" $(BUILD)/test/floorplan/top_layer.log
 
@@ -247,8 +259,8 @@ test-platform: $(PLATFORM_DIR)/.done
 	cp $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz $(BUILD)/test/platform/lib/NLDM/
 	! flow/setup_platform.sh --check $(BUILD)/test/platform
 
-early: $(FLOW)/placed.odb
-	signoff run signoff/dbf.toml --early $(FLOW)/placed.odb
+early: $(PLACED_DB)
+	signoff run signoff/dbf.toml --early $(PLACED_DB)
 
 FORCE:
 

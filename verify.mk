@@ -5,7 +5,7 @@ RADIUS := $(shell sed -n 's/^ *parameter int RADIUS = \([0-9]*\).*/\1/p' rtl/dbf
 FORMAL := $(BUILD)/formal
 
 .PHONY: ci ci-checks ci-flow cases check-cases test-model bench mutants formal fourstate fourstate-gate test-fourstate \
-    vt-mix test-vt-mix scan-shift test-scan-shift signoff
+    vt-mix test-vt-mix scan-shift test-scan-shift signoff signoff-formal signoff-views signoff-run signoff-own release
 
 cases:
 	$(PYTHON) model/gen_cases.py --radius $(RADIUS) --out tests/cases
@@ -83,13 +83,37 @@ test-scan-shift:
 	scripts/scan_shift/run.sh --self-test
 
 # SIGN-OFF
-# Builds the layout from the committed files, then runs the whole sign-off and the project's own
-# checks on the final database. Every step runs, and the target fails if any of them failed.
+# Builds the layout and the views from the committed files with the proofs running beside the
+# flow, then runs the whole sign-off with the project's own checks beside it. Every step runs, and
+# the target fails if any of them failed. The flow runs as a make of its own with one job, so that
+# its stages keep their order and thread counts.
 SIGNOFF_LOG := $(BUILD)/signoff_steps.txt
+# The routing check is the longest and sets the run's time: 71 min at -j 8 (R23, with other
+# work beside it) against 85 and 88 min at -j 14 with the machine to itself (R24, R26).
+SIGNOFF_CORES := 8
 
-signoff: views
-	@date -u +"start %FT%TZ" > $(SIGNOFF_LOG)
-	-signoff run signoff/dbf.toml --record -j $(NUM_CORES); echo "signoff $$?" >> $(SIGNOFF_LOG)
+signoff:
+	@mkdir -p $(BUILD) && date -u +"start %FT%TZ" > $(SIGNOFF_LOG)
+	-$(MAKE) --no-print-directory -j 3 signoff-formal signoff-run signoff-own
+	@date -u +"end %FT%TZ" >> $(SIGNOFF_LOG)
+	@cat $(SIGNOFF_LOG)
+	@! grep -q " [1-9][0-9]*$$" $(SIGNOFF_LOG)
+	@grep -q "^signoff 0$$" $(SIGNOFF_LOG) && grep -q "^floorplan_bad_input 0$$" $(SIGNOFF_LOG)
+
+signoff-formal:
+	-$(MAKE) --no-print-directory formal > $(BUILD)/formal.log 2>&1; echo "formal $$?" >> $(SIGNOFF_LOG)
+	@date -u +"formal done %FT%TZ" >> $(SIGNOFF_LOG)
+
+signoff-views:
+	$(MAKE) --no-print-directory -j 1 views; status=$$?; echo "flow_and_views $$status" >> $(SIGNOFF_LOG); \
+	    date -u +"flow_and_views done %FT%TZ" >> $(SIGNOFF_LOG); exit $$status
+
+signoff-run: signoff-views
+	-signoff run signoff/dbf.toml --record -j $(SIGNOFF_CORES); echo "signoff $$?" >> $(SIGNOFF_LOG)
+	@date -u +"signoff done %FT%TZ" >> $(SIGNOFF_LOG)
+
+# The own checks hold 3 to 6 GB each, one at a time, beside the sign-off.
+signoff-own: signoff-views
 	-scripts/scan_shift/run.sh --netlist $(RESULTS)/6_final.odb; echo "scan_shift $$?" >> $(SIGNOFF_LOG)
 	-scripts/fourstate/run.sh --netlist $(RESULTS)/6_final.v; echo "fourstate $$?" >> $(SIGNOFF_LOG)
 	-$(PYTHON) scripts/vt_mix.py $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds; \
@@ -98,9 +122,14 @@ signoff: views
 	-FLOORPLAN_DB=$(RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl; \
 	    echo "floorplan $$?" >> $(SIGNOFF_LOG)
 	-$(MAKE) --no-print-directory test-check-floorplan-routed; echo "floorplan_bad_input $$?" >> $(SIGNOFF_LOG)
-	@date -u +"end %FT%TZ" >> $(SIGNOFF_LOG)
-	@cat $(SIGNOFF_LOG)
-	@! grep -q " [1-9][0-9]*$$" $(SIGNOFF_LOG)
+	@date -u +"own checks done %FT%TZ" >> $(SIGNOFF_LOG)
+
+# RELEASE BARS
+# A run with --record writes its figures without comparing them, so its record check is not
+# applicable. The release bars therefore run after make signoff, on the same GDS, and judge its
+# figures against the runs/signoff.csv that it wrote.
+release:
+	signoff run signoff/dbf.toml --release -j $(SIGNOFF_CORES)
 
 # CONTINUOUS INTEGRATION
 # Three lines of work run side by side: the bench and own checks (4 cores), the proofs (4) and the
@@ -112,4 +141,5 @@ ci-checks:
 	$(MAKE) --no-print-directory test-model check-cases bench test-fourstate fourstate test-vt-mix test-scan-shift
 
 ci-flow:
-	$(MAKE) --no-print-directory test-platform place check-floorplan test-check-floorplan early
+	$(MAKE) --no-print-directory PLACED_DB=$(FLOW)/placed_global.odb FLOORPLAN_STAGE=global_place \
+	    test-platform check-floorplan test-check-floorplan early

@@ -814,13 +814,12 @@ together, so no clock mux or clock groups exist.
   copies, 4 to 12 for the last column-output group).
 * The clock tree uses RVT buffers and is routed on M4 to M7. Its ungated
   trunk, down to the nets that feed leaf buffers and clock gates, has double
-  spacing on M5 and M6 at the layers' own width. The plan asks for double
-  width as well, which this kit does not allow: double width (0.048 and
-  0.064 um) is in neither layer's width table and the DRC deck rejects it.
-  At the next listed width (0.12 um on M5, 0.16 um on M6) the router needs
-  many repair passes to keep the wires rectangular, and the deck still
-  rejects the single-cut vias that it puts inside them, since a cut must
-  span the wire it lands on.
+  spacing on M5 and M6 at the layers' own width. It is not drawn wider:
+  double width (0.048 and 0.064 um) is in neither layer's width table and
+  the DRC deck rejects it (run R12). At the next listed width (0.12 um on M5,
+  0.16 um on M6) the router needs many repair passes to keep the wires
+  rectangular, and the deck still rejects the single-cut vias that it puts
+  inside them, since a cut must span the wire it lands on (run R13).
   The plan held the whole tree to M5 and M6.
   With the tree builder's own double-spacing rule on every branch root, the
   64 overlapping gated branches of the luma pyramid's register file did not

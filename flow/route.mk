@@ -7,6 +7,3 @@ export POST_GLOBAL_ROUTE_TCL = $(DBF_ROOT)/flow/post_global_route.tcl
 # DETAILED ROUTE
 export OR_SEED = 7
 export PRE_DETAIL_ROUTE_TCL = $(DBF_ROOT)/flow/pre_detail_route.tcl
-
-# FINISH
-export PRE_FINAL_REPORT_TCL = $(DBF_ROOT)/flow/pre_final_report.tcl

@@ -188,9 +188,15 @@ if {$previous_east ne "" && $previous_east != [$core xMax]} {
 }
 
 # KEEP-OUTS
+# Global placement leaves a few cells inside the halos for legalisation to move out, so a
+# database from before legalisation is not judged here.
 set halo [expr {round([dict get $settings MACRO_HALO] * $dbu)}]
 set intruders 0
-foreach inst [$block getInsts] {
+set legalised [expr {![info exists ::env(FLOORPLAN_STAGE)] || $::env(FLOORPLAN_STAGE) ne "global_place"}]
+if {!$legalised} {
+    lappend notes "keep-outs not judged before legalisation"
+}
+foreach inst [expr {$legalised ? [$block getInsts] : {}}] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
         continue
     }
