@@ -18,8 +18,10 @@ checks" are from the project's four-state, scan shift and floorplan checks on
 the final database, recorded in the run record "R23 to R26: whole sign-off of
 the GDS after the ECO" (section Own checks on the final database), and the Vt
 mix is from the run record "Vt mix of the final database (R23)". Figures marked
-"final views" were read from the written files. Per-Vt leakage is still that of
-run R16, the whole sign-off of R15's layout.
+"R30 read-back" come from the run record "R30 views: min and max timing
+models from the block's derated timing", which read back the min and max
+models written from the same final database. Figures marked "final views" were read from the written files.
+Per-Vt leakage is still that of run R16, the whole sign-off of R15's layout.
 
 Views
 -----
@@ -39,10 +41,12 @@ corner and mode:
      - abstract: outline, pins, obstructions
    * - ``dbf.v``, ``dbf.spef``
      - final netlist and its extracted parasitics
-   * - ``dbf_slow.lib``, ``dbf_fast.lib``
-     - timing models in ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-   * - ``dbf_shift_slow.lib``
-     - timing model in ``shift`` at SS
+   * - ``dbf_slow_min.lib``, ``dbf_slow_max.lib``
+     - min and max timing models in ``func`` at SS (0.63 V, 100 C)
+   * - ``dbf_fast_min.lib``, ``dbf_fast_max.lib``
+     - min and max timing models in ``func`` at FF (0.77 V, 0 C)
+   * - ``dbf_shift_slow_min.lib``, ``dbf_shift_slow_max.lib``
+     - min and max timing models in ``shift`` at SS
    * - ``dbf_func_slow.sdc``, ``dbf_func_fast.sdc``, ``dbf_shift_slow.sdc``
      - the SDC of each session as the tool wrote it
 
@@ -196,8 +200,7 @@ mode ``shift`` at 10 ns (100 MHz). The two never run together.
      - 423.8, 743.4
      - not measured
      - 247.5, 435.4
-   * - earliest and latest register, without derates, as in the models
-       (R23 read-back)
+   * - earliest and latest register, without derates (R23 read-back)
      - 446.1, 708.0
      - not measured
      - 260.6, 414.7
@@ -206,12 +209,12 @@ mode ``shift`` at 10 ns (100 MHz). The two never run together.
      - 25.6
      - 18.2
 
-The models carry the insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on ``clk``. The chip balances the flops that talk to
-the block to the block's mean arrival, since the port budgets count from it.
-The ``shift`` model carries the same insertion delay as the slow ``func`` model
-(R23 read-back). The ``clk`` pin load is 12.2 fF in the slow model (final
-views).
+The models carry the insertion delay with derates, the earliest register as
+``min_clock_tree_path`` and the latest as ``max_clock_tree_path`` on ``clk``
+(R30 read-back). The chip balances the flops that talk to the block to the
+block's mean arrival, since the port budgets count from it. The ``shift``
+model carries the same insertion delay as the slow ``func`` model (model
+read-back). The ``clk`` pin load is 12.2 fF in the slow model (final views).
 
 Port budgets
 ------------
@@ -262,87 +265,132 @@ held low by its gate and has no path.
 Timing models
 -------------
 
-The chip times the copies with the Liberty models. Their figures at the ports,
-counted from the clock edge at ``clk`` with 10 fF on each output, and the
-block's own figures from its netlist and parasitics (R23 read-back, worst port
-of each group, in ``func`` except ``scan_out``, which has arcs in ``shift``
-only):
+The chip times the copies with Liberty models, a min and a max library for
+each corner and mode. Every library holds the cell ``dbf`` and is named after
+its file (``dbf_slow_min`` in ``dbf_slow_min.lib``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 14 14 14
+   :widths: 44 16 40
+
+   * - files, min and max
+     - mode, corner
+     - used for
+   * - ``dbf_slow_min.lib``, ``dbf_slow_max.lib``
+     - ``func``, SS
+     - setup and hold at the slow corner
+   * - ``dbf_fast_min.lib``, ``dbf_fast_max.lib``
+     - ``func``, FF
+     - setup and hold at the fast corner
+   * - ``dbf_shift_slow_min.lib``, ``dbf_shift_slow_max.lib``
+     - ``shift``, SS
+     - scan shift
+
+The models give the block as signed off, with its derates (5% on cells and
+wires, 10% on the macros). Each view session writes the nominal model of
+OpenSTA's ``write_timing_model``, times every port of the block with the
+derates, and makes both libraries from the two (``flow/model_bounds.py``):
+
+* The max library's clock-to-output arcs give the block's latest arrival at
+  each output, and the min library's its earliest, for a rising and a falling
+  output alike.
+* Both libraries hold the same setup and hold arcs, each the block's derated
+  margin at the input, worst over the registers behind it. A tool gets the
+  same check from either library.
+* Both hold the same clock tree paths on ``clk``, the earliest register clock
+  as ``min_clock_tree_path`` and the latest as ``max_clock_tree_path``.
+
+The clock-to-output tables are exact at 10 fF outside the pin, to which
+OpenSTA adds the pin's own capacitance. Away from that load they keep the
+nominal driver's slope, scaled by the cell derate (1.05 in the max library,
+0.95 in the min library), and the output transitions are the nominal ones. The
+block has no path from an input to an output, so the models have no
+combinational arc.
+
+A chip run reads both libraries of each corner, in OpenSTA or in OpenROAD:
+
+.. code-block:: tcl
+
+   define_corners slow fast
+   read_liberty -corner slow -min dbf_slow_min.lib
+   read_liberty -corner slow -max dbf_slow_max.lib
+   read_liberty -corner fast -min dbf_fast_min.lib
+   read_liberty -corner fast -max dbf_fast_max.lib
+
+With one corner, ``read_liberty -min`` and ``read_liberty -max`` do the same.
+OpenSTA takes the late arcs and setup checks from the max library and the
+early arcs and hold checks from the min library. The arcs already hold the
+block's derates, so the chip's own cell derates must not reach the copies
+(``set_timing_derate -cell_delay -late 1.0 [get_lib_cells */dbf]``, and the
+same for ``-early``), or the block is derated twice.
+
+The models agree with the block as signed off to 0.0 ps at every port in every
+session, and so does their insertion delay (R30 read-back). The read-back
+fails a model that is more than 5 ps optimistic or 10 ps pessimistic at any
+port. We therefore ask no margin of the chip for the copies. The figures at
+the ports, counted from the clock edge at ``clk`` with 10 fF on each output,
+are those of the block (R30 read-back, worst port of each group, in ``func``
+except ``scan_out``, which has arcs in ``shift`` only):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
    * - figure (ps)
-     - model SS
-     - block SS
-     - model FF
-     - block FF
+     - SS
+     - FF
      - run
    * - ``in_data`` setup, hold
-     - -282.4, 388.4
-     - -241.0, 428.9
-     - -184.1, 241.1
-     - -162.1, 263.3
-     - R23 read-back
+     - -234.1, 479.2
+     - -158.9, 284.5
+     - R30 read-back
    * - ``in_valid`` setup, hold
-     - -69.7, 424.0
      - -30.9, 461.8
-     - -70.4, 257.4
      - -49.0, 277.9
-     - R23 read-back
+     - R30 read-back
    * - ``out_ready`` setup, hold
-     - -127.1, 432.1
      - -94.7, 468.3
-     - -103.9, 255.6
      - -85.9, 275.8
-     - R23 read-back
+     - R30 read-back
    * - ``scan_in`` setup, hold
-     - -354.1, 390.4
-     - -315.2, 429.8
-     - -217.1, 249.1
-     - -195.9, 270.8
-     - R23 read-back
+     - -297.0, 465.7
+     - -195.9, 280.2
+     - R30 read-back
    * - ``in_ready`` clock to output, late and early
-     - 816.3, 809.2
      - 857.6, 745.7
-     - 435.0, 433.5
      - 457.4, 400.3
-     - R23 read-back
+     - R30 read-back
    * - ``out_valid`` clock to output, late and early
-     - 804.5, 794.1
      - 849.5, 736.3
-     - 433.8, 431.0
      - 462.4, 404.9
-     - R23 read-back
+     - R30 read-back
    * - ``out_data`` clock to output, late and early
-     - 793.3, 792.3
-     - 835.4, 729.9
-     - 406.3, 392.1
-     - 432.5, 359.7
-     - R23 read-back
+     - 835.4, 644.1
+     - 444.9, 353.6
+     - R30 read-back
    * - ``scan_out`` clock to output, late and early (``shift``)
-     - 853.3, 770.6
-     - 896.5, 703.3
+     - 896.5, 695.0
      - no model
-     - not compared
-     - R23 read-back
+     - R30 read-back
 
 The ``shift`` model's figures at every other port equal the slow ``func``
-model's (R23 read-back).
+model's (R30 read-back). The derates account for up to 41.4 ps (``func``
+SS), 22.5 ps (``func`` FF) and 42.7 ps (``shift`` SS) of these figures, the
+difference from the block timed without them. No port path of the block starts
+or ends on a macro, so these figures do not rest on the macros' typical-only
+timing.
 
-The models are written without the block's derates (5% on cells and wires, 10%
-on the macros) and with one arc for early and late. Against the block's
-signed-off timing they are optimistic by up to 63.5 ps at SS and 33.2 ps at FF
-in ``func``, worst on the early clock-to-output arc of ``in_ready``, and by up
-to 67.3 ps in ``shift`` at SS, worst on the early clock-to-output arc of
-``scan_out[3]`` (R23 read-back). Without derates the block and the models agree
-to 0.0 ps on setup and hold and to 27.6 ps (``func``) and 30.2 ps (``shift``) on
-clock to output. We therefore ask the chip to keep 70 ps of margin at SS and
-35 ps at FF on every path that ends or starts at a copy, or to time the copies
-flat from ``dbf.v`` and ``dbf.spef``. This margin still covers every model,
-with 2.7 ps to spare for the ``shift`` model, 6.5 ps for the slow ``func`` model
-and 1.8 ps for the fast one. No port path of the block starts or ends on a
-macro, so these figures do not rest on the macros' typical-only timing.
+The models still leave out:
+
+* The slew at the input pins. The figures were timed with ideal transitions
+  at the ports, so a slow chip driver adds delay inside the block that no arc
+  carries.
+* The func constraint on ``rst_n`` (1 ns from the pin, no hold check). The
+  ``rst_n`` setup arc is the derated check at the first flop of the reset
+  synchroniser, and the chip bounds the reset path itself.
+* Power, and slew and load limits, so chip power and electrical checks need
+  the block's netlist and parasitics.
+* A TT model and a shift model at FF.
 
 Further points for a chip run:
 
@@ -350,24 +398,21 @@ Further points for a chip run:
   ``out_data[1]``, 6.3 fF at ``out_valid``) that OpenSTA adds to the outside
   load (final views).
 * VDD and VSS appear as input pins, not as supply pins.
-* The models carry no power and no slew or load limits, so chip power and
-  electrical checks need the block's netlist and parasitics.
-* Both func models name their library ``dbf``, so OpenSTA warns (STA-1140) when
-  one run reads both corners. The shift model is library ``dbf_shift_slow``.
+* The six libraries have names of their own, so one run can read all of them
+  without the warning of two libraries of one name (STA-1140).
 * The func models have no arc at ``scan_out``. With ``scan_en`` held at 0,
   OpenSTA carries the constant through the AND gates ahead of the
-  ``scan_out`` buffers (see Scan) to the ports (R23 read-back).
+  ``scan_out`` buffers (see Scan) to the ports (R30 read-back).
 * The shift model has arcs at every port but ``rst_n`` and the tied
   ``out_type[0]`` (final views). Its session holds
   the SE pins of the scan flops and the ``scan_out`` gates at 1 and leaves the
   SE pins of the clock gates free, so that the clock passes every clock gate as
-  it does in shift. The model's arcs at ``scan_en`` (475.3 ps setup, 127.2 ps
+  it does in shift. The model's arcs at ``scan_en`` (535.3 ps setup, 169.2 ps
   hold, final views) come from those free SE pins, so the chip holds
   ``scan_en`` in ``shift`` or budgets it.
 * The shift model's figures at ``in_data``, ``in_type`` and the input flags
   come from the scan flops' D check without a condition and are the func
   figures, which shift does not need.
-* There is no TT model and no shift model at FF.
 
 Reset
 -----
@@ -508,9 +553,9 @@ Open points
   at SS is 317.4 ps against the limit of 320 ps and setup at SS is +4.9 ps
   (R23). The hold and slew figures rest on the sign-off's own extraction, with
   the macros' typical-only timing derated by 10%.
-* The models are optimistic by up to 67.3 ps at SS (``shift``) and 33.2 ps at
-  FF (R23 read-back), within the margin that we ask of the chip but only 2.7 ps
-  and 1.8 ps under it.
+* The models' clock-to-output arcs equal the block's figures at 10 fF outside
+  the pin only. At other loads they follow the driver's nominal slope scaled
+  by the cell derate, which has not been compared with the block.
 * There is no TT model and no shift model at FF. In ``shift`` the chip holds
   ``scan_en`` or budgets it.
 * No chip-level run has read the views. The M9 joining at the block's edges,

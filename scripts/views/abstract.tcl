@@ -42,8 +42,12 @@ set planned [concat $input_group $output_group $south_group]
 set floorplan [file join $root flow floorplan.mk]
 set cell_lefs [list asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
     fakeram_256x128.lef fakeram_256x64.lef]
-set needed [list $floorplan [file join $views dbf.lef] [file join $views dbf_slow.lib] [file join $views dbf_fast.lib] \
-    [file join $views dbf.v] [file join $views dbf_func_slow.sdc]]
+set needed [list $floorplan [file join $views dbf.lef] [file join $views dbf.v] [file join $views dbf_func_slow.sdc]]
+foreach corner {slow fast} {
+    foreach bound {min max} {
+        lappend needed [file join $views dbf_${corner}_$bound.lib]
+    }
+}
 foreach lef $cell_lefs {
     lappend needed [file join $platform lef $lef]
 }
@@ -278,24 +282,28 @@ if {[llength $uniform] == 1} {
 }
 
 # LIBERTY
-# Both func models are read as corners of one run, and the block is placed twice, as on the chip.
+# Both func models are read as corners of one run, each as a min and a max library, and the block
+# is placed twice, as on the chip.
 define_corners slow fast
-foreach corner {slow fast} {
-    if {[catch {read_liberty -corner $corner [file join $views dbf_${corner}.lib]} message]} {
-        fault "cannot run: dbf_${corner}.lib does not read ($message)"
-        finish
-    }
-}
 set library_names {}
 foreach corner {slow fast} {
-    set name ?
-    set channel [open [file join $views dbf_${corner}.lib]]
-    regexp {library\s*\(\s*"?([^")\s]+)} [read $channel 200] -> name
-    close $channel
-    lappend library_names $name
+    foreach bound {min max} {
+        set library_file [file join $views dbf_${corner}_$bound.lib]
+        if {[catch {read_liberty -corner $corner -$bound $library_file} message]} {
+            fault "cannot run: [file tail $library_file] does not read ($message)"
+            finish
+        }
+        set name ?
+        set channel [open $library_file]
+        regexp {library\s*\(\s*"?([^")\s]+)} [read $channel 200] -> name
+        close $channel
+        lappend library_names $name
+    }
 }
-if {[llength [lsort -unique $library_names]] == 1} {
-    lappend notes "both func models name their library [lindex $library_names 0], and OpenSTA warns (STA-1140) when one run reads both"
+if {[llength [lsort -unique $library_names]] < [llength $library_names]} {
+    lappend notes "the func models share library names ([join $library_names {, }]), and OpenSTA warns (STA-1140) when one run reads them"
+} else {
+    lappend notes "func libraries [join $library_names {, }]"
 }
 set lib_ports {}
 foreach lib_pin [get_lib_pins -quiet */dbf/*] {
@@ -465,7 +473,7 @@ foreach corner {slow fast} {
 lappend notes "$timed port arcs timed in two copies at two corners"
 set out_valid [find_timing_paths -to [get_ports main_out_valid] -path_delay max -corner slow]
 if {[llength $out_valid] == 1} {
-    lappend notes [format "slow model: clk to out_valid %.1f ps with 10 fF on the port" \
+    lappend notes [format "slow max library: clk to out_valid %.1f ps with 10 fF on the port" \
         [expr {$clock_period - [get_property $out_valid slack]}]]
 }
 

@@ -81,41 +81,71 @@ def break_gds(source, target, layer_map):
 
 
 # LIBERTY
-# In the func model out_valid's late arcs grow by 50 ps and in_valid loses its setup arc. In the
-# shift model scan_out[0] and scan_in[0] take these faults.
-def break_liberty(source, target, late, unchecked):
-    text = open(source).read()
-    block = re.search(r'    pin\("%s"\) \{.*?\n    \}\n' % re.escape(late), text, re.S)
+# In the func model out_valid's late arcs come 50 ps early and out_line_end's 50 ps late in the
+# max library, in_ready's early arcs come 50 ps late and the early clock tree path 50 ps short in
+# the min library, and in_valid loses its setup arcs in both. In the shift model scan_out[0] comes
+# 50 ps early in the max library, scan_out[1] 50 ps late in the min library, and scan_in[0] loses
+# its setup arcs.
+def pin_group(text, name):
+    block = re.search(r'    pin\("%s"\) \{.*?\n    \}\n' % re.escape(name), text, re.S)
     if not block:
-        sys.exit("break_views: no pin %s in the Liberty model" % late)
+        sys.exit("break_views: no pin %s in the Liberty model" % name)
+    return block
+
+
+def moved(text, name, delta):
+    block = pin_group(text, name)
 
     def later(match):
-        values = ",".join("%.5f" % (float(value) + 50.0) for value in match.group(2).split(","))
+        values = ",".join("%.5f" % (float(value) + delta) for value in match.group(2).split(","))
         return '%svalues("%s")' % (match.group(1), values)
 
-    slower = re.sub(r'(cell_(?:rise|fall)\(template_1\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)',
-                    later, block.group(0))
-    if slower == block.group(0):
-        sys.exit("break_views: %s has no clock-to-output tables" % late)
-    text = text[:block.start()] + slower + text[block.end():]
-    block = re.search(r'    pin\("%s"\) \{.*?\n    \}\n' % re.escape(unchecked), text, re.S)
-    if not block:
-        sys.exit("break_views: no pin %s in the Liberty model" % unchecked)
+    changed = re.sub(r'(cell_(?:rise|fall)\(template_\d+\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)',
+                     later, block.group(0))
+    if changed == block.group(0):
+        sys.exit("break_views: %s has no clock-to-output tables" % name)
+    return text[:block.start()] + changed + text[block.end():]
+
+
+def unchecked(text, name):
+    block = pin_group(text, name)
     without = re.sub(r'      timing\(\) \{\s*related_pin : "clk";\s*timing_type : setup_rising;.*?\n      \}\n', "",
                      block.group(0), count=1, flags=re.S)
     if without == block.group(0):
-        sys.exit("break_views: %s has no setup arc" % unchecked)
-    text = text[:block.start()] + without + text[block.end():]
-    open(target, "w").write(text)
+        sys.exit("break_views: %s has no setup arc" % name)
+    return text[:block.start()] + without + text[block.end():]
+
+
+def shorter_tree(text, delta):
+    changed, count = re.subn(r'(timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")([-0-9.]+)',
+                             lambda match: "%s%.5f" % (match.group(1), float(match.group(2)) - delta), text)
+    if count != 1:
+        sys.exit("break_views: no min_clock_tree_path in the Liberty model")
+    return changed
+
+
+def break_liberty(sources, targets, faults):
+    texts = {bound: open(sources[bound]).read() for bound in ("min", "max")}
+    for bound, name, delta in faults["moved"]:
+        texts[bound] = moved(texts[bound], name, delta)
+    for bound in ("min", "max"):
+        texts[bound] = unchecked(texts[bound], faults["unchecked"])
+    if faults["tree"]:
+        texts["min"] = shorter_tree(texts["min"], faults["tree"])
+    for bound in ("min", "max"):
+        open(targets[bound], "w").write(texts[bound])
 
 
 def main():
     parser = argparse.ArgumentParser(description="Bad copies of the dbf views, for the read-back's self-test")
     parser.add_argument("kind", choices=("lef", "truncated-lef", "foreign-lef", "gds", "liberty", "shift-liberty"))
-    parser.add_argument("source")
+    parser.add_argument("source", help="view to break, the max library for a model")
     parser.add_argument("target")
     parser.add_argument("--layer-map")
+    parser.add_argument("--min", nargs=2, metavar=("SOURCE", "TARGET"), help="the model's min library")
     arguments = parser.parse_args()
+    if arguments.kind in ("liberty", "shift-liberty") and not arguments.min:
+        parser.error("%s needs --min" % arguments.kind)
     if arguments.kind == "lef":
         break_lef(arguments.source, arguments.target)
     elif arguments.kind == "truncated-lef":
@@ -126,10 +156,16 @@ def main():
         if not arguments.layer_map:
             parser.error("gds needs --layer-map")
         break_gds(arguments.source, arguments.target, arguments.layer_map)
-    elif arguments.kind == "liberty":
-        break_liberty(arguments.source, arguments.target, "out_valid", "in_valid")
     else:
-        break_liberty(arguments.source, arguments.target, "scan_out[0]", "scan_in[0]")
+        sources = {"min": arguments.min[0], "max": arguments.source}
+        targets = {"min": arguments.min[1], "max": arguments.target}
+        if arguments.kind == "liberty":
+            faults = {"moved": [("max", "out_valid", -50.0), ("max", "out_line_end", 50.0), ("min", "in_ready", 50.0)],
+                      "unchecked": "in_valid", "tree": 50.0}
+        else:
+            faults = {"moved": [("max", "scan_out[0]", -50.0), ("min", "scan_out[1]", 50.0)],
+                      "unchecked": "scan_in[0]", "tree": 0.0}
+        break_liberty(sources, targets, faults)
     return 0
 
 

@@ -4,13 +4,12 @@ import os
 import re
 import sys
 
-# Limits in ps. The models are written without the block's derates, so against the block's
-# signed-off timing they are optimistic by about 5% of the paths behind the ports. TOLERANCE
-# bounds that optimism and is the margin that the integration notes ask of the chip. ACCURACY
-# bounds the difference from the block timed without derates, which comes from interpolation and
-# from the models' single arc for early and late.
-TOLERANCE = 70.0
-ACCURACY = 40.0
+# Limits in ps, against the block as signed off. The min and max libraries are set to the
+# block's derated figures at the reference load, so the chip keeps no margin of its own for the
+# copies. TOLERANCE bounds the models' optimism. PESSIMISM bounds their pessimism, which costs the
+# chip slack but never hides a miss, so it is twice TOLERANCE.
+TOLERANCE = 5.0
+PESSIMISM = 10.0
 # out_type[0] is tied low, since the types in use are 0 and 2, so it has no arc. In func each
 # scan_out is the AND of its chain's end with scan_en, which func holds at 0.
 CONSTANT_PORTS = {"out_type[0]"}
@@ -69,7 +68,7 @@ def figure(direction, delay, slack, header):
     return -slack - hold if direction == "input" else slack + hold
 
 
-def compare(block_path, model_path, tolerance, accuracy):
+def compare(block_path, model_path, tolerance, pessimism):
     block_header, block = read_table(block_path, ("signed", "nominal"))
     model_header, model = read_table(model_path, ("model",))
     for key in ("period", "setup_uncertainty", "hold_uncertainty", "mode", "corner"):
@@ -106,24 +105,31 @@ def compare(block_path, model_path, tolerance, accuracy):
         optimism = mine["slack"] - signed["slack"]
         error = mine["slack"] - nominal["slack"]
         direction = signed["direction"]
+        # Each group shows its port of least signed-off slack, and its largest optimism and
+        # pessimism wherever they fall.
         key = (group_of(port), delay)
-        entry = worst.setdefault(key, {"optimism": None, "error": 0.0, "macro": False})
-        if entry["optimism"] is None or optimism > entry["optimism"]:
-            entry.update(optimism=optimism, port=port, direction=direction,
+        entry = worst.setdefault(key, {"slack": None, "optimism": None, "pessimism": None, "error": 0.0,
+                                       "macro": False})
+        if entry["slack"] is None or signed["slack"] < entry["slack"]:
+            entry.update(slack=signed["slack"], port=port, direction=direction,
                          model=figure(direction, delay, mine["slack"], block_header),
                          block=figure(direction, delay, signed["slack"], block_header),
                          nominal=figure(direction, delay, nominal["slack"], block_header))
+        if entry["optimism"] is None or optimism > entry["optimism"]:
+            entry.update(optimism=optimism, optimistic_port=port)
+        if entry["pessimism"] is None or -optimism > entry["pessimism"]:
+            entry.update(pessimism=-optimism, pessimistic_port=port)
         entry["error"] = max(entry["error"], abs(error))
         entry["macro"] = entry["macro"] or signed["macro"] or nominal["macro"]
         if optimism > tolerance:
             miss("optimistic", port, delay, optimism)
-        if abs(error) > accuracy:
-            miss("inaccurate", port, delay, error)
+        if -optimism > pessimism:
+            miss("pessimistic", port, delay, -optimism)
     for (view, port, delay) in model:
         if ("signed", port, delay) not in block:
             miss("unlisted", port, delay)
 
-    # The model's clock tree paths against the block's earliest and latest register clock.
+    # The model's clock tree paths against the signed-off block's earliest and latest register clock.
     latency = {}
     for name, header in (("model", model_header), ("signed", block_header), ("nominal", block_header)):
         for bound in ("early", "late"):
@@ -132,13 +138,13 @@ def compare(block_path, model_path, tolerance, accuracy):
                 latency[(name, bound)] = float(header[key])
     latency_faults = []
     for bound in ("early", "late"):
-        if (("model", bound) not in latency) or (("nominal", bound) not in latency):
+        if (("model", bound) not in latency) or (("signed", bound) not in latency):
             latency_faults.append("no %s insertion delay in the %s table"
                                   % (bound, "model" if ("model", bound) not in latency else "block"))
-        elif abs(latency[("model", bound)] - latency[("nominal", bound)]) > accuracy:
-            latency_faults.append("the model's %s clock tree path, %.1f ps, differs from the block's %.1f ps "
-                                  "without derates by more than %.0f ps"
-                                  % (bound, latency[("model", bound)], latency[("nominal", bound)], accuracy))
+        elif abs(latency[("model", bound)] - latency[("signed", bound)]) > tolerance:
+            latency_faults.append("the model's %s clock tree path, %.1f ps, differs from the signed-off block's "
+                                  "%.1f ps by more than %.0f ps"
+                                  % (bound, latency[("model", bound)], latency[("signed", bound)], tolerance))
 
     texts = {
         "unlisted": "%s: %s rows in one table only",
@@ -146,14 +152,14 @@ def compare(block_path, model_path, tolerance, accuracy):
         "model only": "%s: a %s arc in the model but no path in the block",
         "no model arc": "%s: a %s path in the block but no arc in the model",
         "optimistic": "%s: the model's %s figure is optimistic against the signed-off block",
-        "inaccurate": "%s: the model's %s figure differs from the block without derates",
+        "pessimistic": "%s: the model's %s figure is pessimistic against the signed-off block",
     }
     faults = []
     for (kind, group, delay), (count, port, amount) in sorted(misses.items()):
         ports = "%s (%d port%s)" % (group, count, "" if count == 1 else "s")
         text = texts[kind] % (ports, delay)
         if amount is not None:
-            limit = tolerance if kind == "optimistic" else accuracy
+            limit = tolerance if kind == "optimistic" else pessimism
             text += ", worst %s by %.1f ps (limit %.0f ps)" % (port, amount, limit)
         elif count > 1 or port != group:
             text += ", such as %s" % port
@@ -161,25 +167,34 @@ def compare(block_path, model_path, tolerance, accuracy):
     return block_header, worst, latency, faults + latency_faults
 
 
+def positive(value):
+    return value if value > 0 else 0.0
+
+
 def print_table(header, worst, latency):
     print("views_timing: %s mode at the %s corner, ps, counted from the clock edge at clk"
           % (header["mode"], header["corner"]))
-    print("  %-13s %-23s %-17s %8s %8s %8s %9s %8s" % ("ports", "figure", "worst port", "model", "block",
-                                                       "nominal", "optimism", "|error|"))
+    print("  %-13s %-23s %-17s %8s %8s %8s %9s %10s %8s" % ("ports", "figure", "worst port", "model", "block",
+                                                            "nominal", "optimism", "pessimism", "|error|"))
     keys = sorted(worst, key=lambda key: (ORDER.index(key[0]) if key[0] in ORDER else len(ORDER), key[0], key[1]))
     for key in keys:
         entry = worst[key]
-        print("  %-13s %-23s %-17s %8.1f %8.1f %8.1f %9.1f %8.1f%s" % (
+        print("  %-13s %-23s %-17s %8.1f %8.1f %8.1f %9.1f %10.1f %8.1f%s" % (
             key[0], FIGURES[(key[1], entry["direction"])], entry["port"], entry["model"], entry["block"],
-            entry["nominal"], entry["optimism"], entry["error"], "  estimate (macro)" if entry["macro"] else ""))
+            entry["nominal"], positive(entry["optimism"]), positive(entry["pessimism"]), entry["error"],
+            "  estimate (macro)" if entry["macro"] else ""))
     if all((view, bound) in latency for view in ("model", "signed", "nominal") for bound in ("early", "late")):
         print("views_timing: rising clock at the registers, ps: model %.1f to %.1f, block %.1f to %.1f as signed off "
               "and %.1f to %.1f without derates" % tuple(latency[(view, bound)] for view in ("model", "signed", "nominal")
                                                          for bound in ("early", "late")))
     if keys:
-        print("views_timing: tolerance %.1f ps, the model's largest optimism against the signed-off block; "
-              "%.1f ps at most from the block without derates"
-              % (max(worst[key]["optimism"] for key in keys), max(worst[key]["error"] for key in keys)))
+        optimistic = max(keys, key=lambda key: worst[key]["optimism"])
+        pessimistic = max(keys, key=lambda key: worst[key]["pessimism"])
+        print("views_timing: largest optimism %.1f ps (%s, %s) and largest pessimism %.1f ps (%s, %s) against the "
+              "signed-off block; %.1f ps at most from the block without derates"
+              % (positive(worst[optimistic]["optimism"]), worst[optimistic]["optimistic_port"], optimistic[1],
+                 positive(worst[pessimistic]["pessimism"]), worst[pessimistic]["pessimistic_port"], pessimistic[1],
+                 max(worst[key]["error"] for key in keys)))
 
 
 def main():
@@ -187,11 +202,11 @@ def main():
     parser.add_argument("block", help="table of timing.tcl on the block")
     parser.add_argument("model", help="table of timing.tcl on the model")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE)
-    parser.add_argument("--accuracy", type=float, default=ACCURACY)
+    parser.add_argument("--pessimism", type=float, default=PESSIMISM)
     arguments = parser.parse_args()
     try:
         header, worst, latency, faults = compare(arguments.block, arguments.model, arguments.tolerance,
-                                                 arguments.accuracy)
+                                                 arguments.pessimism)
     except (CheckError, OSError, ValueError) as error:
         print("views_timing: FAIL, cannot run: %s" % error)
         return 1
@@ -202,8 +217,8 @@ def main():
         print("views_timing: FAIL, %s" % fault)
     if faults:
         return 1
-    print("views_timing: PASS, every budgeted port timed in both, within %.0f ps of the signed-off block and "
-          "%.0f ps of the block without derates" % (arguments.tolerance, arguments.accuracy))
+    print("views_timing: PASS, every budgeted port timed in both, at most %.0f ps optimistic and %.0f ps "
+          "pessimistic against the signed-off block" % (arguments.tolerance, arguments.pessimism))
     return 0
 
 

@@ -70,19 +70,20 @@ layout() {
 }
 
 timing() {
-    local side=$1 mode=$2 corner=$3 views=$4 out=$5 liberty=${6:-}
+    local side=$1 mode=$2 corner=$3 views=$4 out=$5 min_liberty=${6:-} max_liberty=${7:-}
     mkdir -p "$(dirname "$out")"
-    env ${liberty:+TIMING_LIBERTY=$liberty} VIEWS_DIR=$views PLATFORM_DIR=$PLATFORM TIMING_SIDE=$side TIMING_MODE=$mode \
+    env ${min_liberty:+TIMING_MIN_LIBERTY=$min_liberty} ${max_liberty:+TIMING_MAX_LIBERTY=$max_liberty} \
+        VIEWS_DIR=$views PLATFORM_DIR=$PLATFORM TIMING_SIDE=$side TIMING_MODE=$mode \
         TIMING_CORNER=$corner TIMING_OUT=$out sta -no_splash -threads "$THREADS" -exit "$HERE/timing.tcl" \
         > "${out%.tsv}.log" 2>&1
 }
 
 # The block's and a broken model's tables in one mode at the slow corner.
 bad_model_tables() {
-    local mode=$1 folder=$2 liberty=$3
+    local mode=$1 folder=$2 min_liberty=$3 max_liberty=$4
     timing block "$mode" slow "$VIEWS" "$folder/block.tsv"
     local block_status=$?
-    timing model "$mode" slow "$VIEWS" "$folder/model.tsv" "$liberty"
+    timing model "$mode" slow "$VIEWS" "$folder/model.tsv" "$min_liberty" "$max_liberty"
     local model_status=$?
     [ $block_status -eq 0 ] && [ $model_status -eq 0 ]
 }
@@ -152,31 +153,38 @@ if [ $self_test -eq 1 ]; then
     expect_fail "layout, missing GDS" "$bad/missing_gds.log" $? "FAIL, cannot run: no file"
 
     # LIBERTY
-    "$PYTHON" "$HERE/break_views.py" liberty "$VIEWS/dbf_slow.lib" "$bad/shifted.lib" \
+    "$PYTHON" "$HERE/break_views.py" liberty "$VIEWS/dbf_slow_max.lib" "$bad/shifted_max.lib" \
+        --min "$VIEWS/dbf_slow_min.lib" "$bad/shifted_min.lib" \
         || { verdict "bad Liberty model written" fail; finish; }
-    if ! bad_model_tables func "$bad/timing" "$bad/shifted.lib"; then
+    if ! bad_model_tables func "$bad/timing" "$bad/shifted_min.lib" "$bad/shifted_max.lib"; then
         verdict "timing tables of the self-test" fail "see $bad/timing"
     else
         python3 "$HERE/compare.py" "$bad/timing/block.tsv" "$bad/timing/model.tsv" > "$bad/timing/compare.log" 2>&1
-        expect_fail "model, out_valid 50 ps late and in_valid without setup" "$bad/timing/compare.log" $? \
-            "FAIL, out_valid (1 port): the model's max figure differs from the block without derates" \
-            "FAIL, in_valid (1 port): a max path in the block but no arc in the model"
+        expect_fail "model, three outputs 50 ps off, in_valid without setup, early clock tree path 50 ps short" \
+            "$bad/timing/compare.log" $? \
+            "FAIL, out_valid (1 port): the model's max figure is optimistic against the signed-off block" \
+            "FAIL, output flags (1 port): the model's max figure is pessimistic against the signed-off block" \
+            "FAIL, in_ready (1 port): the model's min figure is optimistic against the signed-off block" \
+            "FAIL, in_valid (1 port): a max path in the block but no arc in the model" \
+            "FAIL, the model's early clock tree path"
         head -n -5 "$bad/timing/block.tsv" | sed '$s/\t[01]$//' > "$bad/timing/cut.tsv"
         python3 "$HERE/compare.py" "$bad/timing/cut.tsv" "$bad/timing/model.tsv" > "$bad/timing/cut.log" 2>&1
         expect_fail "model, cut block table" "$bad/timing/cut.log" $? "FAIL, cannot run: .* cannot read"
     fi
 
     # SHIFT LIBERTY
-    "$PYTHON" "$HERE/break_views.py" shift-liberty "$VIEWS/dbf_shift_slow.lib" "$bad/shifted_scan.lib" \
+    "$PYTHON" "$HERE/break_views.py" shift-liberty "$VIEWS/dbf_shift_slow_max.lib" "$bad/shifted_scan_max.lib" \
+        --min "$VIEWS/dbf_shift_slow_min.lib" "$bad/shifted_scan_min.lib" \
         || { verdict "bad shift model written" fail; finish; }
-    if ! bad_model_tables shift "$bad/shift_timing" "$bad/shifted_scan.lib"; then
+    if ! bad_model_tables shift "$bad/shift_timing" "$bad/shifted_scan_min.lib" "$bad/shifted_scan_max.lib"; then
         verdict "shift timing tables of the self-test" fail "see $bad/shift_timing"
     else
         python3 "$HERE/compare.py" "$bad/shift_timing/block.tsv" "$bad/shift_timing/model.tsv" \
             > "$bad/shift_timing/compare.log" 2>&1
-        expect_fail "shift model, scan_out[0] 50 ps late and scan_in[0] without setup" \
+        expect_fail "shift model, two scan_out arcs 50 ps off and scan_in[0] without setup" \
             "$bad/shift_timing/compare.log" $? \
-            "FAIL, scan_out (1 port): the model's max figure differs from the block without derates" \
+            "FAIL, scan_out (1 port): the model's max figure is optimistic against the signed-off block" \
+            "FAIL, scan_out (1 port): the model's min figure is optimistic against the signed-off block" \
             "FAIL, scan_in (1 port): a max path in the block but no arc in the model"
     fi
     finish
@@ -184,8 +192,8 @@ fi
 
 # VIEWS
 missing=""
-for name in dbf.gds dbf.lef dbf.v dbf.spef dbf_slow.lib dbf_fast.lib dbf_shift_slow.lib \
-        dbf_func_slow.sdc dbf_func_fast.sdc dbf_shift_slow.sdc; do
+for name in dbf.gds dbf.lef dbf.v dbf.spef dbf_slow_min.lib dbf_slow_max.lib dbf_fast_min.lib dbf_fast_max.lib \
+        dbf_shift_slow_min.lib dbf_shift_slow_max.lib dbf_func_slow.sdc dbf_func_fast.sdc dbf_shift_slow.sdc; do
     [ -s "$VIEWS/$name" ] || missing="$missing $name"
 done
 if [ -n "$missing" ]; then

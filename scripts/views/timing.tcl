@@ -1,5 +1,6 @@
 # Usage: TIMING_SIDE=block|model TIMING_MODE=func|shift TIMING_CORNER=slow|fast TIMING_OUT=FILE.tsv
-#        [VIEWS_DIR=build/views] [TIMING_LIBERTY=FILE.lib] sta -no_splash -exit scripts/views/timing.tcl
+#        [VIEWS_DIR=build/views] [TIMING_MIN_LIBERTY=FILE.lib TIMING_MAX_LIBERTY=FILE.lib]
+#        sta -no_splash -exit scripts/views/timing.tcl
 
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 source [file join [file dirname [file normalize [info script]]] ports.tcl]
@@ -20,12 +21,18 @@ if {$side ni {block model} || $mode ni {func shift} || $corner ni {slow fast}} {
 }
 set sdc_file [file join $views dbf_${mode}_${corner}.sdc]
 set netlist [file join $views dbf.v]
-if {[info exists ::env(TIMING_LIBERTY)]} {
-    set model $::env(TIMING_LIBERTY)
-} else {
-    set model [file join $views [expr {$mode eq "func" ? "dbf_${corner}.lib" : "dbf_${mode}_${corner}.lib"}]]
+set library [expr {$mode eq "func" ? "dbf_${corner}" : "dbf_${mode}_${corner}"}]
+foreach bound {min max} {
+    set variable TIMING_[string toupper $bound]_LIBERTY
+    set models($bound) [expr {[info exists ::env($variable)] ? $::env($variable) : [file join $views ${library}_$bound.lib]}]
 }
-foreach path [list $sdc_file $netlist [expr {$side eq "model" ? $model : [file join $views dbf.spef]}]] {
+set needed [list $sdc_file $netlist]
+if {$side eq "model"} {
+    lappend needed $models(min) $models(max)
+} else {
+    lappend needed [file join $views dbf.spef]
+}
+foreach path $needed {
     if {![file readable $path]} {
         cannot_run "no file $path"
     }
@@ -81,9 +88,12 @@ if {$side eq "block"} {
     set views_timed {signed nominal}
 } else {
     # The model is timed in a wrapper with the block's ports, under the SDC's clock, mode and
-    # loads. Its arcs hold no derate, so the SDC's derates are left out.
-    if {[catch {read_liberty $model} message]} {
-        cannot_run "$model does not read ($message)"
+    # loads. Its min and max libraries already hold the block's derated figures, so the SDC's
+    # derates are left out.
+    foreach bound {min max} {
+        if {[catch {read_liberty -$bound $models($bound)} message]} {
+            cannot_run "$models($bound) does not read ($message)"
+        }
     }
     file mkdir [file dirname $out]
     set wrapper [file join [file dirname $out] dbf_top.v]
@@ -156,14 +166,14 @@ proc on_macro {path_end} {
 }
 
 # INSERTION DELAY
-# The block's earliest and latest rising clock at a register, against the model's clock tree
-# paths on clk.
+# The block's earliest and latest rising clock at a register, against the min library's
+# min_clock_tree_path and the max library's max_clock_tree_path on clk.
 set latencies {}
 if {$side eq "model"} {
-    set channel [open $model]
-    set model_text [read $channel]
-    close $channel
     foreach {bound kind} {early min late max} {
+        set channel [open $models($kind)]
+        set model_text [read $channel]
+        close $channel
         set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $kind]
         if {[regexp $pattern $model_text -> value]} {
             lappend latencies "latency_model_$bound [format %.1f $value]"

@@ -66,7 +66,7 @@ checks, which equal R23's.
 | static IR drop | <= 3% per rail | 1.53% on VDD (10.7 mV), 1.17% on VSS (8.18 mV), at the quarter chroma macro (R16: 5.9% and 6.1%) | R23 |
 | power on the workload | recorded | 63.1 mW at TT, with the macros' power from the specification | R23 |
 | scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops; four-state run passes with `scan_out` low | R23 own checks |
-| hand-off views | written from the final database and read back | 6 of 6 read-back checks pass, models within 63.5 ps (SS), 33.2 ps (FF) and 67.3 ps (`shift`) of the signed-off block | R23 read-back |
+| hand-off views | written from the final database and read back; models within 5 ps of the signed-off block | 6 of 6 read-back checks pass; min and max models within 0.0 ps of the signed-off block at every port in `func` at SS and FF and in `shift` (R23's single models: up to 63.5, 33.2 and 67.3 ps optimistic) | R30 read-back |
 | sign-off in both modes | SIGNOFF PASS from one `make signoff` run from a clean checkout | SIGNOFF PASS on the final GDS (R23 failed only on four stale pending rows), also with the release bars (R26); `make signoff` from a clean checkout not run | R23, R24, R26 |
 
 ## RTL freeze
@@ -130,6 +130,12 @@ Closed:
   and its bad input. Each own check has been seen failing on a bad input.
 - Hand-off views of the final database and their read-back as a chip team
   would, 6 of 6 ([runs/views_r23_readback.rst](runs/views_r23_readback.rst)).
+  The timing models are a min and a max library per corner and mode, made
+  from the block's own derated timing by `flow/model_bounds.py`. They agree
+  with the signed-off block to 0.0 ps at every port, where R23's single
+  models were up to 67.3 ps optimistic, so the chip keeps no margin of its
+  own; the read-back fails a model more than 5 ps optimistic
+  ([runs/r30_views_bounds.rst](runs/r30_views_bounds.rst)).
   The `shift` model now has the scan arcs: its view session holds `scan_en`
   at the pins that it selects and leaves the clock gates' SE pins free, since
   OpenSTA drops a clock gate's clock arcs with SE held at 1
@@ -174,8 +180,7 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   `make eco` works round them by clearing those nets and routing again, which
   costs a partial sweep each.
 - Thin margins in the final layout: hold +1.1 ps at FF and slew 317.4 ps
-  against 320 ps at SS (R23). The Liberty models carry no derate and read up
-  to 67.3 ps optimistic against the signed-off block (R23 read-back).
+  against 320 ps at SS (R23).
 - CI takes 30 to 39 minutes against the 20-minute aim. Its critical path is
   the flow through placement (synthesis about 8 minutes, global placement 11
   to 14 and detailed placement with its improvement passes 5.5 to 6.5), which
@@ -201,9 +206,9 @@ signoff` run from a clean checkout gives SIGNOFF PASS with every own check
 passing, and the README's figures are to come from that run. The candidate is
 the layout of R22 to R24: its hand-off (`make views` into `build/views`) holds
 the GDS with the SRAM macros as empty cells that the chip must merge, the
-final netlist, its SPEF, the abstract LEF, Liberty models in `func` at SS and
-FF and in `shift` at SS, and the written SDC of each session; doc/integration.rst
-says how to place and sign off two copies. `signoff run signoff/dbf.toml
+final netlist, its SPEF, the abstract LEF, a min and a max Liberty model in
+`func` at SS and at FF and in `shift` at SS (R30), and the written SDC of each
+session; doc/integration.rst says how to place and sign off two copies. `signoff run signoff/dbf.toml
 --release` on that GDS gives SIGNOFF PASS, 29 checks passed and 5 not
 applicable, in 89 min at `-j 14` (R26, configuration of commit c561e13, the
 machine to itself). Its first run (R25, beside R24 while the machine was
@@ -220,13 +225,15 @@ pytest. The test command is `make ci`, which `.ci/run` calls.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | model tests, vector check, bench with coverage and mutants through `signoff`, SBY proofs, own checks and their bad inputs, the flow through placement, the floorplan check and its bad inputs, and `signoff run --early` on the placed database |
+| `make ci` | model tests, vector check, bench with coverage and mutants through `signoff`, the short SBY proofs, own checks and their bad inputs, the flow through global placement with the chains stitched, the floorplan and scan check and its bad inputs, and `signoff run --early`, both on the database of global placement |
 | `make cases` | regenerates `tests/cases/` from the model for the top's `RADIUS` |
-| `make place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow to each stage; each stage runs again only when the content of its inputs changes. `grt` ends with the clock-leaf screen at TT and the drop estimate, `route` runs the router in one session, step by step, on clips of 14 global-route cells, and `eco` repairs timing, slew and clock leaves on the routed database before `finish` makes the GDS |
-| `make views` | hand-off views in `build/views`: GDS, netlist, SPEF, LEF, Liberty per corner and mode and the written SDC per mode |
+| `make place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow to each stage; each stage runs again only when the content of its inputs changes. `route` runs the router in one session, step by step, on clips of 14 global-route cells, and `eco` repairs timing, slew and clock leaves on the routed database before `finish` makes the GDS |
+| `make views` | hand-off views in `build/views`: GDS, netlist, SPEF, LEF, a min and a max Liberty model per corner and mode and the written SDC per mode |
 | `make views-check`, `make test-views-check` | read the views back as a chip team would, and the same on broken copies |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` (all checks, both modes, every corner, with `--record`) and the project's own checks on the final database |
-| `make formal` | the SBY proofs that CI runs |
+| `make signoff` | everything from a clean checkout to GDS and views with every SBY proof beside the flow, then `signoff run` (all checks, both modes, every corner, with `--record`) with the project's own checks on the final database beside it; `build/signoff_steps.txt` has each step's status and `build/flow/stage_times.txt` each flow call's time and peak memory |
+| `make release` | `signoff run --release` on the GDS that `make signoff` made, judged against the `runs/signoff.csv` that it wrote |
+| `make grt-screens` | the clock-leaf screen at TT and the drop estimate on the global route, by hand |
+| `make formal` | every SBY proof, four at a time |
 | `make fourstate`, `make vt-mix`, `make scan-shift` | the four-state reset run, the Vt-mix report and the scan shift simulation |
 | `make place-image`, `make final-image` | redraw `runs/place.png` and `runs/route.png` |
 
