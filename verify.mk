@@ -4,7 +4,7 @@ PYTHON ?= python3
 RADIUS := $(shell sed -n 's/^ *parameter int RADIUS = \([0-9]*\).*/\1/p' rtl/dbf.sv)
 FORMAL := $(BUILD)/formal
 
-.PHONY: ci ci-checks ci-flow cases check-cases test-model bench mutants formal fourstate fourstate-gate test-fourstate \
+.PHONY: ci ci-checks ci-flow cases check-cases test-model bench mutants formal formal-ci fourstate fourstate-gate test-fourstate \
     vt-mix test-vt-mix scan-shift test-scan-shift signoff signoff-formal signoff-views signoff-run signoff-own release
 
 cases:
@@ -27,10 +27,11 @@ mutants:
 
 # FORMAL
 # Each proof runs from its own folder, since SBY resolves its files from there, and four run at a
-# time, the longest first. A proof that has not finished after 90 minutes fails. The longest,
-# pass_sequencer quarter_radius6 on Yices, took 19 minutes alone once, passed within 30 in four
-# CI runs, and then had not finished after 30 minutes in a CI run and after 36 with the machine
-# nearly idle, so the limit leaves CI (180 minutes) room for it.
+# time, the longest first. A proof that has not finished after 90 minutes fails. With four at a
+# time and little else running, four pass_sequencer proofs take longer than five minutes:
+# quarter_radius6 (17 minutes), luma_radius9 (12), quarter_radius9 (10) and luma_radius6 (9).
+# Every other proof takes under four minutes, and the whole list about 18. The long ones hang on
+# how fast the solver closes one large induction step, so their times move with the load.
 LINE_STORE_PROOFS := pass_sequencer:luma_radius6 pass_sequencer:quarter_radius9 pass_sequencer:quarter_radius6 \
     pass_sequencer:luma_radius9 stream_loader:luma_radius9 stream_loader:luma_radius8 read_path:luma_landing \
     pass_sequencer:chroma_radius6 \
@@ -42,9 +43,18 @@ HANDSHAKE_PROOFS := unpacker:prove unpacker:cover requantizer:prove requantizer:
 PROOF_STAMPS := $(foreach proof,$(LINE_STORE_PROOFS),$(FORMAL)/line_store/$(subst :,_,$(proof)).pass) \
     $(foreach proof,$(HANDSHAKE_PROOFS),$(FORMAL)/handshake/$(subst :,_,$(proof)).pass)
 
+# CI runs every proof but the four long ones, which make formal and make signoff run.
+LONG_PROOFS := pass_sequencer:luma_radius6 pass_sequencer:quarter_radius9 pass_sequencer:quarter_radius6 \
+    pass_sequencer:luma_radius9
+CI_PROOF_STAMPS := $(filter-out $(foreach proof,$(LONG_PROOFS),$(FORMAL)/line_store/$(subst :,_,$(proof)).pass),$(PROOF_STAMPS))
+
 formal:
 	rm -rf $(FORMAL) && mkdir -p $(FORMAL)/line_store $(FORMAL)/handshake
 	$(MAKE) --no-print-directory -j 4 $(PROOF_STAMPS)
+
+formal-ci:
+	rm -rf $(FORMAL) && mkdir -p $(FORMAL)/line_store $(FORMAL)/handshake
+	$(MAKE) --no-print-directory -j 4 $(CI_PROOF_STAMPS)
 
 $(FORMAL)/line_store/%.pass:
 	cd formal && timeout 5400 sby -f -d $(abspath $(FORMAL)/line_store/$*) $(PROOF_FILE_$*) $(PROOF_TASK_$*) \
@@ -133,9 +143,9 @@ release:
 
 # CONTINUOUS INTEGRATION
 # Three lines of work run side by side: the bench and own checks (4 cores), the proofs (4) and the
-# flow through placement (8).
+# flow through global placement (8).
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-checks formal ci-flow
+	$(MAKE) --no-print-directory -j 3 ci-checks formal-ci ci-flow
 
 ci-checks:
 	$(MAKE) --no-print-directory test-model check-cases bench test-fourstate fourstate test-vt-mix test-scan-shift
