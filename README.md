@@ -163,14 +163,31 @@ Open (each is listed in [signoff/pending](signoff/pending)):
 
 - `make signoff` has not run end to end in one invocation from a clean
   checkout (`flow:make_signoff`), so the block is not signed off and release
-  1.0 is not made. With routing on 14-cell clips the sum of its stages'
-  measured times is about 6 h 40 min: synthesis 8 min, floorplan to global
-  route with its screens 90 min (R18), detailed routing 1 h 55 min (R28), the
-  ECO about 68 min with 52 min of routing (R29) and more for each DRT-1231
-  stop, finish, reports and views 26 min, sign-off 73 min (R23) and own checks
-  and read-back 20 min. The final GDS was made by the same scripts stage by
-  stage before the clip change, with the ECO's routing continued from its edit
-  database at 12 threads where the Makefile pins 8 (R22).
+  1.0 is not made. The chain was cut for that run: the router and the ECO's
+  routing run at 14 threads, the flow's final report writes the database,
+  netlist and SPEF without the stock drop analysis and images (the GDS is
+  unchanged, by `strmcmp`), the final stage reports and the global-route
+  screens, which gated nothing, are left out, the proofs run beside the flow
+  and the own checks (each under 4 GB) beside the sign-off. The measured
+  stage times below sum to about 6 h with routing at the former 8 threads;
+  the gain at 14 threads has not been measured.
+
+  | stage | time | source |
+  | --- | --- | --- |
+  | synthesis | 8 min | R18 flow logs |
+  | floorplan, placement and its report | 21 min | R18 flow logs |
+  | clock tree, shift hold and two stage reports | 11 min | R18 flow logs |
+  | global route and two stage reports | 52 min | R18 flow logs |
+  | detailed routing | 115 min at 8 threads | R28 |
+  | ECO with its two extractions | about 68 min with 52 of routing at 8 threads | R29 |
+  | fill, final database and GDS | 3 min | measured on R22's ECO database |
+  | views, three sessions | 13 min | R30 |
+  | sign-off at `-j 8`, own checks beside it | 73 min | R23 |
+
+  A run with `--record` writes its figures to `runs/signoff.csv` without
+  comparing them, so its record check is not applicable and it cannot carry
+  the release bars too. `make release` runs them after `make signoff` on the
+  same GDS (about 90 min).
 - The cause of the router's stops on pins without an access point (DRT-1231,
   R19) on nets that the ECO did not touch was not found. R27 narrowed it down:
   pin access in the same session had found an access point for every pin, the
