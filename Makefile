@@ -32,10 +32,12 @@ RTL_INCLUDES ?= $(call design_list,inc)
 DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* DFFASRHQN*
 
-# Each call of the flow appends its target, wall time and peak memory to stage_times.txt.
+# Each call of the flow appends its target, wall time and peak memory to stage_times.txt. The
+# flow runs one job at a time even under make -j, since a call may name several steps in order
+# and a free job slot would start them side by side.
 STAGE_TIMES = $(abspath $(FLOW))/stage_times.txt
 ORFS = /usr/bin/time -a -o $(STAGE_TIMES) -f "$(notdir $@) %e s %M KB" \
-    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW)) NUM_CORES=$(NUM_CORES) \
     VERILOG_FILES="$(abspath $(RTL_FILES))" VERILOG_INCLUDE_DIRS="$(abspath $(RTL_INCLUDES))"
 

@@ -122,7 +122,9 @@ signoff-run: signoff-views
 	-signoff run signoff/dbf.toml --record -j $(SIGNOFF_CORES); echo "signoff $$?" >> $(SIGNOFF_LOG)
 	@date -u +"signoff done %FT%TZ" >> $(SIGNOFF_LOG)
 
-# The own checks hold 3 to 6 GB each, one at a time, beside the sign-off.
+# The own checks run one at a time beside the sign-off, whose RTL synthesis holds about 20 GB.
+# Each holds under 4 GB: scan shift 3.2 GB (8 min), four-state 3.1 GB, views read-back 2.0 GB
+# (7 min), floorplan 1.3 GB and Vt mix 0.7 GB.
 signoff-own: signoff-views
 	-scripts/scan_shift/run.sh --netlist $(RESULTS)/6_final.odb; echo "scan_shift $$?" >> $(SIGNOFF_LOG)
 	-scripts/fourstate/run.sh --netlist $(RESULTS)/6_final.v; echo "fourstate $$?" >> $(SIGNOFF_LOG)

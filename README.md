@@ -45,7 +45,9 @@ commit 46c9557 and R24 with that of commit 617c4e0, whose `signoff/pending`
 holds only the project's own rows; R26, the run with the release bars, used
 the configuration of commit c561e13. The own checks and the views ran on the
 same database. R28 and R29 measured routing on 14-cell clips with the flow of
-commit 5221348 (R28 with a script of the same steps, see its record). Bench figures are from R24's `bench`, `coverage` and `mutants`
+commit 5221348 (R28 with a script of the same steps, see its record). R30
+read back the min and max timing models that the view sessions of commit
+d87d1a9 write from the same final database. Bench figures are from R24's `bench`, `coverage` and `mutants`
 checks, which equal R23's.
 
 | target | required | measured | source |
@@ -101,8 +103,14 @@ Closed:
   show (`formal/read_path.sby`, in CI).
 - SBY proofs of the stream handshakes, the bank controller and the row loaders
   at `RADIUS` 6 and 9, and of the pass sequencer for every stream at both
-  radii. The luma stream's proofs run on Z3, which finishes the one at
-  `RADIUS` 9 in about 12 minutes where Yices did not finish in 30.
+  radii: `make formal` passed 27 of 27 in 18.2 min, four at a time with the
+  machine otherwise lightly loaded. CI runs the 23 proofs that took under 4
+  min each (about 6 min together). The four long ones run in `make formal`
+  and beside the flow in `make signoff`: the pass sequencer's
+  `quarter_radius6` (1,043 s), `luma_radius9` (745 s), `quarter_radius9`
+  (573 s) and `luma_radius6` (536 s). The luma proofs run on Z3, and
+  `quarter_radius6` on Yices with `--nounroll` (13 to 18 min where the
+  default took 18 to 30 beside it).
 - Static IR drop (R16's worst class): M6 strap pairs over each macro join the
   wall's M5 straps to M7. Sign-off reads 1.53% and 1.17% (R20, R23), as the
   flow's own estimate at global route had (R18).
@@ -154,6 +162,10 @@ Closed:
   (R29, [runs/r29_eco_route_clip.rst](runs/r29_eco_route_clip.rst)). Neither
   database was taken further; the signed-off layout was routed with clips of
   7.
+- Clock trunk: double spacing on M5 and M6 at the layers' own width, as the
+  plan's Clock section asks. Double width, which the plan first asked, is in
+  neither layer's width table (R12, R13); the specification's clocking
+  section keeps the facts.
 - Constraints for `func` and `shift`, platform set-up without SLVT, synthesis,
   scan swap and stitching, floorplan, power grid, placement, clock tree with
   scan reorder and SRAM clock branches, global routing with no overflow and
@@ -212,25 +224,32 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   it was stopped for time. Its time is not stable, and its cause was not
   found. The limit is now 90 minutes for every proof, which CI's 180 minutes
   allow; no rehearsal with it has been run.
-- The plan's double-width clock trunk cannot be drawn in this kit (runs R12 and
-  R13); the trunk has double spacing at the layers' own width
-  (`clock:trunk_width`).
+- The pass sequencer's four long proofs stay out of CI. The model that they
+  read is the same from run to run, so their spread in time (13 to 30 min for
+  `quarter_radius6`) comes from the load beside one large induction step.
+  Each group of its assertions closes in under 2 min when the other groups
+  are taken from the cycle before, but that needs an added assumption on the
+  design's state and was not adopted. ABC's PDR had not finished it after 40
+  min. On a deliberately broken free-slot count the proof fails in 2 s, as an
+  induction failure with no reachable trace.
 
 ## Release 1.0
 
 Release 1.0 is not made. It is to be the first commit at which one `make
 signoff` run from a clean checkout gives SIGNOFF PASS with every own check
-passing, and the README's figures are to come from that run. The candidate is
-the layout of R22 to R24: its hand-off (`make views` into `build/views`) holds
-the GDS with the SRAM macros as empty cells that the chip must merge, the
-final netlist, its SPEF, the abstract LEF, a min and a max Liberty model in
-`func` at SS and at FF and in `shift` at SS (R30), and the written SDC of each
-session; doc/integration.rst says how to place and sign off two copies. `signoff run signoff/dbf.toml
---release` on that GDS gives SIGNOFF PASS, 29 checks passed and 5 not
-applicable, in 89 min at `-j 14` (R26, configuration of commit c561e13, the
-machine to itself). Its first run (R25, beside R24 while the machine was
-swapping) had failed on `rtl` alone, because that check's `read_slang`
-synthesis had not finished within its 15-minute time-out
+passing, and the README's figures are to come from that run. Since that run
+writes `runs/signoff.csv` with `--record`, the release bars are judged after
+it by `make release` on the same GDS. The candidate is the layout of R22 to
+R24: its hand-off (`make views` into `build/views`) holds the GDS with the
+SRAM macros as empty cells that the chip must merge, the final netlist, its
+SPEF, the abstract LEF, a min and a max Liberty model in `func` at SS and at
+FF and in `shift` at SS (R30), and the written SDC of each session;
+doc/integration.rst says how to place and sign off two copies. `signoff run
+signoff/dbf.toml --release` on that GDS gives SIGNOFF PASS, 29 checks passed
+and 5 not applicable, in 89 min at `-j 14` (R26, configuration of commit
+c561e13, the machine to itself). Its first run (R25, beside R24 while the
+machine was swapping) had failed on `rtl` alone, because that check's
+`read_slang` synthesis had not finished within its 15-minute time-out
 ([runs/r23_signoff.rst](runs/r23_signoff.rst)).
 
 ## Building and testing
