@@ -6,9 +6,10 @@ NUM_CORES := 8
 # Detailed routing runs in one session, step by step (flow/route.tcl), with clips of
 # ROUTE_CLIP_SIZE global-route cells, to ROUTE_ITERATIONS steps or until no marker is left. With
 # the router's own clips of 7 it held about 47 GB at any thread count, nearly all of it shared
-# (run R17); with 14 it peaked at 33.8 GB at 8 threads, with no sweep slower (R28). Each thread
-# adds under 0.2 GB (R17), so 14 threads should stay near 35 GB while leaving one core to the
-# rest of the machine. Counts are fixed, since the router's result depends on them.
+# (run R17); with 14 it peaked at 33.8 GB at 8 threads, with no sweep slower (R28). At 14 threads,
+# which leave one core to the rest of the machine, it took 55 min against 115 and peaked at
+# 37.6 GB, with the same markers at every step (R31). Counts are fixed, since the router's
+# result may depend on them.
 ROUTE_CORES := 14
 ROUTE_CLIP_SIZE := 14
 export ROUTE_CLIP_SIZE

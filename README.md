@@ -20,8 +20,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 The layout after its routed-database ECO gives SIGNOFF PASS in both modes at
 every corner (run R24), also with the release bars (R26), but the block is
 **not signed off**: that needs one `make signoff` run from a clean checkout,
-which has not been made (about 6 h 40 min of run time on this machine, see
-Open). The GDS that passed was made by the same scripts stage by stage, before
+which has not been made (about 5 h of run time on this machine, see Open). The GDS that passed was made by the same scripts stage by stage, before
 detailed routing moved to clips of 14 global-route cells (R28, R29), which
 brought the router within the machine's memory without swap; a layout routed
 that way has not been through the ECO's edits or sign-off.
@@ -47,7 +46,8 @@ the configuration of commit c561e13. The own checks and the views ran on the
 same database. R28 and R29 measured routing on 14-cell clips with the flow of
 commit 5221348 (R28 with a script of the same steps, see its record). R30
 read back the min and max timing models that the view sessions of commit
-d87d1a9 write from the same final database. Bench figures are from R24's `bench`, `coverage` and `mutants`
+d87d1a9 write from the same final database. R31 routed R18's global route
+with `flow/route.tcl` of commit 09b507d at 14 threads. Bench figures are from R24's `bench`, `coverage` and `mutants`
 checks, which equal R23's.
 
 | target | required | measured | source |
@@ -159,8 +159,12 @@ Closed:
   two passes (R28, [runs/r28_route_clip.rst](runs/r28_route_clip.rst)). The
   ECO's routing of R19's edits took 52 min with 34.2 GB peak and no swap
   against 99 min, 47.7 GB and swap in R22, with the same slack within 0.7 ps
-  (R29, [runs/r29_eco_route_clip.rst](runs/r29_eco_route_clip.rst)). Neither
-  database was taken further; the signed-off layout was routed with clips of
+  (R29, [runs/r29_eco_route_clip.rst](runs/r29_eco_route_clip.rst)). At the
+  14 threads that the Makefile now pins, the same route took 54.6 min with
+  37.6 GB peak and no swap, with the same markers after every step and the
+  same wire and vias as at 8 threads (R31,
+  [runs/r31_route_threads.rst](runs/r31_route_threads.rst)). None of these
+  databases was taken further; the signed-off layout was routed with clips of
   7.
 - Clock trunk: double spacing on M5 and M6 at the layers' own width, as the
   plan's Clock section asks. Double width, which the plan first asked, is in
@@ -181,8 +185,8 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   unchanged, by `strmcmp`), the final stage reports and the global-route
   screens, which gated nothing, are left out, the proofs run beside the flow
   and the own checks (each under 4 GB) beside the sign-off. The measured
-  stage times below sum to about 6 h with routing at the former 8 threads;
-  the gain at 14 threads has not been measured.
+  stage times below sum to about 5 h, with the ECO's routing at 14 threads
+  estimated from R31.
 
   | stage | time | source |
   | --- | --- | --- |
@@ -190,8 +194,8 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   | floorplan, placement and its report | 21 min | R18 flow logs |
   | clock tree, shift hold and two stage reports | 11 min | R18 flow logs |
   | global route and two stage reports | 52 min | R18 flow logs |
-  | detailed routing | 115 min at 8 threads | R28 |
-  | ECO with its two extractions | about 68 min with 52 of routing at 8 threads | R29 |
+  | detailed routing | 55 min at 14 threads (115 at 8) | R31 (R28) |
+  | ECO with its two extractions | about 68 min with 52 of routing at 8 threads, about 45 expected at 14 | R29, R31 |
   | fill, final database and GDS | 3 min | measured on R22's ECO database |
   | views, three sessions | 13 min | R30 |
   | sign-off at `-j 8`, own checks beside it | 73 min | R23 |
@@ -210,20 +214,19 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   costs a partial sweep each.
 - Thin margins in the final layout: hold +1.1 ps at FF and slew 317.4 ps
   against 320 ps at SS (R23).
-- CI takes 30 to 39 minutes against the 20-minute aim. Its critical path is
-  the flow through placement (synthesis about 8 minutes, global placement 11
-  to 14 and detailed placement with its improvement passes 5.5 to 6.5), which
-  runs once; the checks and proofs run beside it. No repeated work was found
-  to remove without changing the placement that the layout is built from. The
-  rehearsal of commit 5221348 on a fresh clone with an empty HOME failed after
-  39 minutes: the pass sequencer's `quarter_radius6` proof on Yices, which
-  takes about 19 minutes alone, had not finished after the 30-minute limit
-  beside the bench and the flow. Every other step passed. With a 45-minute
-  limit, `make formal` on a fresh clone passed 26 of 27 proofs, and the same
-  proof had still not finished after 36 minutes with the machine nearly idle;
-  it was stopped for time. Its time is not stable, and its cause was not
-  found. The limit is now 90 minutes for every proof, which CI's 180 minutes
-  allow; no rehearsal with it has been run.
+- CI took 20 min 45 s in a rehearsal of commit 09b507d on a fresh clone with
+  an empty HOME and the machine otherwise idle, against the 20-minute aim
+  (30 to 39 min before). Its critical path is the flow to global placement
+  (synthesis 7.0 min, floorplan 1.2 min, global placement with the chains
+  stitched 9.6 min), then the floorplan and scan check and `--early` on that
+  database (about 3 min). Before legalisation the floorplan check does not
+  judge the macro keep-outs, which global placement leaves a few cells inside,
+  and nothing of the resizing or detailed placement is checked in CI; `make
+  signoff` judges them on the final database. The bench lane ends after
+  about 15 min and the 23 short proofs after about 6. The first rehearsal of
+  this change (commit 0038dd8) failed after 9 min: once the short proofs had
+  ended, a free job slot let synthesis's three steps start side by side, so
+  every call of the flow now runs with one job.
 - The pass sequencer's four long proofs stay out of CI. The model that they
   read is the same from run to run, so their spread in time (13 to 30 min for
   `quarter_radius6`) comes from the load beside one large induction step.
