@@ -8,8 +8,8 @@ NUM_CORES := 8
 # the router's own clips of 7 it held about 47 GB at any thread count, nearly all of it shared
 # (run R17); with 14 it peaked at 33.8 GB at 8 threads, with no sweep slower (R28). At 14 threads,
 # which leave one core to the rest of the machine, it took 55 min against 115 and peaked at
-# 37.6 GB, with the same markers at every step (R31). Counts are fixed, since the router's
-# result may depend on them.
+# 37.6 GB, and the ECO's routing 21.5 min against 52, each with the same markers at every step
+# (R31, R32). Counts are fixed, since the router's result may depend on them.
 ROUTE_CORES := 14
 ROUTE_CLIP_SIZE := 14
 export ROUTE_CLIP_SIZE

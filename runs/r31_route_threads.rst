@@ -1,5 +1,5 @@
-R31 route: detailed routing at 14 threads
-=========================================
+R31 and R32 route: detailed routing and the ECO's routing at 14 threads
+=======================================================================
 
 R28 routed R18's global-route database on clips of 14 global-route cells at 8 threads in
 1 h 55 min, with the router's threads 7.6 cores busy on average and a peak of 33.8 GB. R17 had
@@ -59,9 +59,44 @@ every step, the wire on every layer and the via count equal R28's. The two datab
 size by 4 KB, which was not traced; R28 ran a script of the same steps, not ``flow/route.tcl``
 itself.
 
+R32: the ECO's routing
+----------------------
+
+R32 ran ``flow/eco_route.tcl`` of the same commit at 14 threads on R19's edit database, as R29
+had at 8 threads, in a scratch work folder with the machine otherwise idle.
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 01:20:02, elapsed time = 00:06:35, memory = 29646.96 (MB), peak = 36225.16 (MB)
+   [INFO DRT-0267] cpu time = 01:30:15, elapsed time = 00:07:30, memory = 30775.23 (MB), peak = 37907.95 (MB)
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1572113 um.
+   Total number of vias = 2008236.
+   eco_route 1287.39 s 38817744 KB
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - R29, 8 threads
+     - R32, 14 threads
+   * - markers after each step
+     - 952, 374, 1, 1, 0
+     - the same
+   * - whole session
+     - 52 min
+     - 21.5 min
+   * - peak memory
+     - 34.2 GB
+     - 37.9 GB, no swap
+   * - wire and vias
+     - 1,572,113 um, 2,008,236 vias
+     - the same
+
 Not measured
 ------------
 
-* The ECO's routing at 14 threads. R29 took 52 min at 8 threads, and with the same gain it
-  would take about 25.
-* The routed database was not taken through the ECO, finish or sign-off.
+* Neither database was taken through extraction, finish or sign-off.
+* The ECO's edits themselves (``flow/eco.tcl``) and its two extractions were not run again at
+  14 threads.

@@ -30,3 +30,4 @@ r28,24577b2 (global route of r18),detailed route on 14-cell clips,,,,,0,,"one se
 r29,5221348 (edit database of r19),ECO routing on 14-cell clips,4.8,,1.8,,0,,"flow/eco_route.tcl at 8 threads: 952 markers after the first sweep, then 374, 1, 1, 0; 0 antenna; 52 min, 34.2 GB peak, no swap (r22: 99 min at 12 threads, 47.7 GB with swap); ECO extraction after: setup +4.8 ps SS, hold +12.3 ps SS and +1.8 ps FF; not taken to GDS"
 r30,d87d1a9 (final database of r22),hand-off views,,,,,,,"min and max Liberty models per corner and mode from the block's derated port timing: read-back 0.0 ps optimism and 0.0 ps pessimism at every port in func SS and FF and shift SS, insertion delay equal (r23's single models up to 63.5, 33.2 and 67.3 ps optimistic); 6 of 6 read-back checks, self-test 10 of 10"
 r31,09b507d (global route of r18),detailed route at 14 threads,,,,,0,,"flow/route.tcl at 14 threads on clips of 14: sweeps of 19.8 and 18.2 min (r28 at 8 threads: 40.8 and 41.0), the same markers after every step as r28 (48366, 10921, 497, 99, 9, 4, 4, 0), the same wire (1.565 m) and vias; 54.6 min in all (r28: 1 h 55 min); 37.6 GB peak, no swap; not taken further"
+r32,09b507d (edit database of r19),ECO routing at 14 threads,,,,,0,,"flow/eco_route.tcl at 14 threads: the same markers as r29 (952, 374, 1, 1, 0), the same wire (1.572 m) and vias; 21.5 min (r29 at 8 threads: 52 min); 37.9 GB peak, no swap; not taken further"

@@ -20,7 +20,8 @@ The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 The layout after its routed-database ECO gives SIGNOFF PASS in both modes at
 every corner (run R24), also with the release bars (R26), but the block is
 **not signed off**: that needs one `make signoff` run from a clean checkout,
-which has not been made (about 5 h of run time on this machine, see Open). The GDS that passed was made by the same scripts stage by stage, before
+which has not been made (about 4 h 35 min of run time on this machine, see
+Open). The GDS that passed was made by the same scripts stage by stage, before
 detailed routing moved to clips of 14 global-route cells (R28, R29), which
 brought the router within the machine's memory without swap; a layout routed
 that way has not been through the ECO's edits or sign-off.
@@ -47,7 +48,8 @@ same database. R28 and R29 measured routing on 14-cell clips with the flow of
 commit 5221348 (R28 with a script of the same steps, see its record). R30
 read back the min and max timing models that the view sessions of commit
 d87d1a9 write from the same final database. R31 routed R18's global route
-with `flow/route.tcl` of commit 09b507d at 14 threads. Bench figures are from R24's `bench`, `coverage` and `mutants`
+with `flow/route.tcl` of commit 09b507d at 14 threads, and R32 routed R19's
+ECO edits with `flow/eco_route.tcl` of the same commit. Bench figures are from R24's `bench`, `coverage` and `mutants`
 checks, which equal R23's.
 
 | target | required | measured | source |
@@ -162,7 +164,8 @@ Closed:
   (R29, [runs/r29_eco_route_clip.rst](runs/r29_eco_route_clip.rst)). At the
   14 threads that the Makefile now pins, the same route took 54.6 min with
   37.6 GB peak and no swap, with the same markers after every step and the
-  same wire and vias as at 8 threads (R31,
+  same wire and vias as at 8 threads (R31), and the ECO's routing took
+  21.5 min with 37.9 GB, again with the same markers, wire and vias (R32,
   [runs/r31_route_threads.rst](runs/r31_route_threads.rst)). None of these
   databases was taken further; the signed-off layout was routed with clips of
   7.
@@ -185,8 +188,7 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   unchanged, by `strmcmp`), the final stage reports and the global-route
   screens, which gated nothing, are left out, the proofs run beside the flow
   and the own checks (each under 4 GB) beside the sign-off. The measured
-  stage times below sum to about 5 h, with the ECO's routing at 14 threads
-  estimated from R31.
+  stage times below sum to about 4 h 35 min.
 
   | stage | time | source |
   | --- | --- | --- |
@@ -195,7 +197,7 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   | clock tree, shift hold and two stage reports | 11 min | R18 flow logs |
   | global route and two stage reports | 52 min | R18 flow logs |
   | detailed routing | 55 min at 14 threads (115 at 8) | R31 (R28) |
-  | ECO with its two extractions | about 68 min with 52 of routing at 8 threads, about 45 expected at 14 | R29, R31 |
+  | ECO with its two extractions | about 38 min with 21.5 of routing at 14 threads (68 with 52 at 8) | R32 (R29) |
   | fill, final database and GDS | 3 min | measured on R22's ECO database |
   | views, three sessions | 13 min | R30 |
   | sign-off at `-j 8`, own checks beside it | 73 min | R23 |
