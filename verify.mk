@@ -123,10 +123,13 @@ signoff-run: signoff-views
 	@date -u +"signoff done %FT%TZ" >> $(SIGNOFF_LOG)
 
 # The own checks run one at a time beside the sign-off, whose RTL synthesis holds about 20 GB.
+# The scan shift reads the final netlist, which has no physical-only cells: a netlist written
+# from the filled database holds fillers, decaps and taps, which have no model, and the chain
+# trace stops on them.
 # Each holds under 4 GB: scan shift 3.2 GB (8 min), four-state 3.1 GB, views read-back 2.0 GB
 # (7 min), floorplan 1.3 GB and Vt mix 0.7 GB.
 signoff-own: signoff-views
-	-scripts/scan_shift/run.sh --netlist $(RESULTS)/6_final.odb; echo "scan_shift $$?" >> $(SIGNOFF_LOG)
+	-scripts/scan_shift/run.sh --netlist $(RESULTS)/6_final.v; echo "scan_shift $$?" >> $(SIGNOFF_LOG)
 	-scripts/fourstate/run.sh --netlist $(RESULTS)/6_final.v; echo "fourstate $$?" >> $(SIGNOFF_LOG)
 	-$(PYTHON) scripts/vt_mix.py $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds; \
 	    echo "vt_mix $$?" >> $(SIGNOFF_LOG)

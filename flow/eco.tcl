@@ -58,15 +58,6 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# REPAIRS
-# scan_en is held at 0 by case analysis, which hides the slew of its buffer tree from repair.
-# The tree is repaired with scan_en free, and the case analysis is set again for timing.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
 # CLOCK LEAVES
 # The sign-off holds every register clock pin to 60 ps of slew at TT. A leaf whose clock pins
 # pass 60 ps at the slow corner gets a copy of its buffer. The flow loads no typical corner, and
@@ -139,6 +130,20 @@ dict for {name net} $leaves {
     incr split_leaves
 }
 utl::info FLW 984 "clock leaves: [dict size $leaves] leaf nets over $leaf_limit ps at the slow corner, $split_leaves split"
+
+# REPAIRS
+# The repairs follow the leaf splits, so that hold and setup are judged with the clock arrivals
+# that the split leaves give. Run in the other order (R33), a split copy that drove half of its
+# leaf clocked the launching register earlier after the hold repair, and one scan path into
+# chroma bank 1 missed hold at FF by 0.1 ps at sign-off, where the repair had left +10 ps.
+# The nets that a split changes have no parasitics until they are routed again.
+# scan_en is held at 0 by case analysis, which hides the slew of its buffer tree from repair.
+# The tree is repaired with scan_en free, and the case analysis is set again for timing.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # LEGALIZATION
 # Cells that kept their place and size are locked, so that legalization moves only new and

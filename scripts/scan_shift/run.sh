@@ -238,6 +238,8 @@ elif [ -z "$chains" ]; then
     chains=trace
 fi
 
+# A database is written out as a netlist. One after filling holds fillers, decaps and taps, which
+# have no model, so the trace stops on them: give the final netlist (6_final.v) instead.
 if [[ $netlist == *.odb ]]; then
     echo "read_db $netlist" > "$WORK/write_netlist.tcl"
     echo "write_verilog $WORK/netlist.v" >> "$WORK/write_netlist.tcl"
