@@ -7,7 +7,7 @@ with error feedback and dither, and returns it on a second stream with a
 statistics packet after each stripe. It is one flat hardened block, `dbf`, in
 ASAP7 with RVT and LVT cells only, clocked at 850 MHz, with eight SRAM macros.
 
-![Final routed layout after the ECO (runs R22 and R23): logic west, the eight SRAM macros east in four columns with the channels and the corridor between them](runs/route.png)
+![Final routed layout of the make signoff run R33, drawn from its final DEF: logic west, the eight SRAM macros east in four columns with the channels and the corridor between them](runs/route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 [doc/interface.rst](doc/interface.rst), the integration notes
@@ -17,61 +17,66 @@ The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 
 ## Status
 
-The layout after its routed-database ECO gives SIGNOFF PASS in both modes at
-every corner (run R24), also with the release bars (R26), but the block is
-**not signed off**: that needs one `make signoff` run from a clean checkout,
-which has not been made (about 4 h 35 min of run time on this machine, see
-Open). The GDS that passed was made by the same scripts stage by stage, before
-detailed routing moved to clips of 14 global-route cells (R28, R29), which
-brought the router within the machine's memory without swap; a layout routed
-that way has not been through the ECO's edits or sign-off.
+The block is **not signed off**, and release 1.0 is not made. The first
+`make signoff` run from a clean checkout (run R33, commit 849e9fb, a fresh
+clone with an empty build folder) ran to its end in one invocation in 3 h 59
+min, and gave SIGNOFF FAIL on one class: hold at FF, by 0.105 ps on one
+endpoint of 81,886, in both modes. Every other sign-off check passed (27 of
+28 applicable). Of the project's own checks, the scan shift could not run as
+`make signoff` called it (on the filled database, whose fillers, decaps and
+taps have no model); it passed all eight chains when run by hand on the same
+run's final netlist. The other own checks passed, and the views read back 6
+of 6 with the min and max models 0.0 ps from the block
+([runs/r33_make_signoff.rst](runs/r33_make_signoff.rst)).
 
-R18's routed block went through the ECO (R22: 287 hold buffers, 14 slew
-buffers, one cell to LVT, three clock leaves split, routed again to zero
-router markers), then to GDS. The whole sign-off of that GDS (R23) passed
-every check of the design and failed only on four rows of `signoff/pending`
-under which nothing failed any more. With those rows removed, the same GDS
-was signed off again (R24): SIGNOFF PASS, 28 checks passed and 6 not
-applicable, in 85 min at `-j 14`, with every figure equal to R23's. The
-project's own checks pass on the final database, and the hand-off views
-written from it read back 6 of 6.
+Both causes are fixed for the next run. The hold miss came from the ECO: it
+repaired hold first and split three clock leaves after, and the split copy
+of `clkbuf_5_31_0_clk_regs` clocked the launching register 11.1 ps earlier
+than the repair had seen, which spent its 10 ps margin. The ECO now splits
+the leaves before it repairs. On R33's routed database (R34) it added 329
+hold buffers where R33 had 277, and the sign-off's slack and electrical
+checks, run alone on the result, pass: hold +7.0 ps at FF, setup +6.5 ps at
+SS. `make signoff` now gives the scan shift the final netlist. Release 1.0
+needs the next `make signoff` run from an empty folder (see Open).
 
-Each figure names its run. R18 is the RTL of commit 02eafd8 with the flow of
-commit 24577b2 to the routed database. R19 and R22 are its ECO with the flow
-of commit d4d4799 (R22 routed the ECO's edit database of R19 to the end, at
-12 threads, with four nets cleared that the router had stopped on). R23 and
-R24 are whole sign-offs of the final GDS, R23 with the configuration of
-commit 46c9557 and R24 with that of commit 617c4e0, whose `signoff/pending`
-holds only the project's own rows; R26, the run with the release bars, used
-the configuration of commit c561e13. The own checks and the views ran on the
-same database. R28 and R29 measured routing on 14-cell clips with the flow of
-commit 5221348 (R28 with a script of the same steps, see its record). R30
-read back the min and max timing models that the view sessions of commit
-d87d1a9 write from the same final database. R31 routed R18's global route
-with `flow/route.tcl` of commit 09b507d at 14 threads, and R32 routed R19's
-ECO edits with `flow/eco_route.tcl` of the same commit. Bench figures are from R24's `bench`, `coverage` and `mutants`
-checks, which equal R23's.
+Before the chain ran in one invocation, the GDS of R22, made by the same
+scripts stage by stage with detailed routing on clips of 7 global-route cells,
+gave SIGNOFF PASS in both modes at every corner (R24), also with the release
+bars (R26), with hold at FF +1.1 ps on a path that launches through the same
+split clock net.
+
+Each figure names its run. R33 is commit 849e9fb end to end: the RTL frozen
+at 3edda0f with the loaders' change, the flow with routing and the ECO's
+routing at 14 threads on clips of 14, the final report without the stock
+drop analysis, and the views as min and max libraries. R34 is the ECO of
+commit 2d1f3c8 on R33's routed database. R18 is the RTL of commit
+02eafd8 with the flow of commit 24577b2 to the routed database; R19 and R22
+are its ECO with the flow of commit d4d4799; R23, R24 and R26 are whole
+sign-offs of R22's GDS (configurations of commits 46c9557, 617c4e0 and
+c561e13). R28 to R32 measured routing and the views with the flows of commits
+5221348, 09b507d and d87d1a9 (see their records). Bench figures are from
+R33's `bench`, `coverage` and `mutants` checks, which equal R23's.
 
 | target | required | measured | source |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, func | 1.176 ns, setup slack >= 0 | +4.9 ps (R21 before the ECO: -13.9 ps on 1 endpoint) | R23 |
-| hold at every corner, func and shift | slack >= 0 | +1.1 ps at FF, +12.8 ps at TT, +11.9 ps at SS (R21: -16.1 ps at FF on 20 endpoints) | R23 |
-| input throughput, back-to-back stripes | `luma_per_cycle` >= 2.0 | 2.0000 | R24 `bench` (`test=workload`) |
-| longest line pass | <= 128 cycles (113 in the specification) | 113 | R24 `bench` (`test=workload`) |
-| function against the model | all bench runs pass | 12 of 12; gate-level runs on the synthesized and final netlists pass | R24 `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 100% and 100% | R24 `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors proved unable to reach the ports | R24 `mutants`, `formal/read_path.sby` |
-| size | 128,000 cells (the locked limit, corrected from the statement of work's estimate of 50,000) | 127,320 cells after synthesis, 143,291 logic cells in the GDS | R14, R23 |
-| die area | at most 71,104 um2 | 71,104 um2 (259.20 x 274.32 um), core 254.88 x 270.00 um | R23 |
-| no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none), 94.5% RVT of logic cells in the final database and the GDS | Vt mix of the final database (R23) |
-| routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens of 140,953 signal nets; DRC deck clean over 258 rules; LVS 0 shorts, 0 opens; 1.57 m of wire | R23 |
-| clock-pin slew at TT | <= 60 ps | 0 of 40,003 pins over, worst 45.2 ps (R21: 10 over, worst 65.1 ps) | R23 |
-| slew at every corner | Liberty's and the SDC's limits | 0 pins over; worst 317.4 ps at SS against 320 ps (R21: 19 pins over) | R23 |
-| static IR drop | <= 3% per rail | 1.53% on VDD (10.7 mV), 1.17% on VSS (8.18 mV), at the quarter chroma macro (R16: 5.9% and 6.1%) | R23 |
-| power on the workload | recorded | 63.1 mW at TT, with the macros' power from the specification | R23 |
-| scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops; four-state run passes with `scan_out` low | R23 own checks |
-| hand-off views | written from the final database and read back; models within 5 ps of the signed-off block | 6 of 6 read-back checks pass; min and max models within 0.0 ps of the signed-off block at every port in `func` at SS and FF and in `shift` (R23's single models: up to 63.5, 33.2 and 67.3 ps optimistic) | R30 read-back |
-| sign-off in both modes | SIGNOFF PASS from one `make signoff` run from a clean checkout | SIGNOFF PASS on the final GDS (R23 failed only on four stale pending rows), also with the release bars (R26); `make signoff` from a clean checkout not run | R23, R24, R26 |
+| core clock at SS 0.63 V 100 C, func | 1.176 ns, setup slack >= 0 | +6.5 ps (R23: +4.9 ps) | R33 |
+| hold at every corner, func and shift | slack >= 0 | **-0.105 ps at FF on 1 of 81,886 endpoints**; +14.2 ps at TT, +9.4 ps at SS (R23: +1.1, +12.8 and +11.9 ps) | R33 |
+| input throughput, back-to-back stripes | `luma_per_cycle` >= 2.0 | 2.0000 | R33 `bench` (`test=workload`) |
+| longest line pass | <= 128 cycles (113 in the specification) | 113 | R33 `bench` (`test=workload`) |
+| function against the model | all bench runs pass | 12 of 12; gate-level runs on the synthesized and final netlists pass | R33 `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 100% and 100% | R33 `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors proved unable to reach the ports | R33 `mutants`, `formal/read_path.sby` |
+| size | 128,000 cells (the locked limit, corrected from the statement of work's estimate of 50,000) | 127,320 cells after synthesis, 143,280 logic cells in the GDS | R33 |
+| die area | at most 71,104 um2 | 71,104 um2 (259.20 x 274.32 um), core 254.88 x 270.00 um | R33 |
+| no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none), 94.5% RVT of logic cells in the final database and the GDS | R33 Vt mix |
+| routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens of 140,942 signal nets; DRC deck clean; LVS clean; 1.566 m of wire | R33 |
+| clock-pin slew at TT | <= 60 ps | 0 of 40,003 pins over, worst 44.7 ps | R33 |
+| slew at every corner | Liberty's and the SDC's limits | 0 pins over; worst 316.5 ps at SS against 320 ps | R33 |
+| static IR drop | <= 3% per rail | 1.53% on VDD (10.7 mV), 1.17% on VSS (8.18 mV), at the quarter chroma macro | R33 |
+| power on the workload | recorded | 63.0 mW at TT, with the macros' power from the specification | R33 |
+| scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops shift (run by hand on the final netlist: the run's own call failed, see above); four-state run passes with `scan_out` low | R33 own checks |
+| hand-off views | written from the final database and read back; models within 5 ps of the signed-off block | 6 of 6 read-back checks pass; min and max models within 0.0 ps of the block at every port in `func` at SS and FF and in `shift` | R33 own checks |
+| sign-off in both modes | SIGNOFF PASS from one `make signoff` run from a clean checkout | **SIGNOFF FAIL** on hold at FF (R33); R22's GDS, made stage by stage, gave SIGNOFF PASS (R24) and passed the release bars (R26) | R33, R24, R26 |
 
 ## RTL freeze
 
@@ -130,7 +135,10 @@ Closed:
   router cannot reach (DRT-1231) and routes again, up to four attempts, and
   writes `eco.rpt` with the slack before and after. Sign-off of the result
   (R23): +4.9 ps setup at SS, +1.1 ps hold at FF, 0 slew and 0 clock-pin
-  misses ([runs/r23_signoff.rst](runs/r23_signoff.rst)).
+  misses ([runs/r23_signoff.rst](runs/r23_signoff.rst)). In the one-invocation
+  run R33 the same ECO left hold at FF 0.105 ps short on one endpoint,
+  because it split clock leaves after its hold repair; it now splits them
+  first (see Status).
 - Whole sign-off of the final GDS (R23, R24) with `runs/signoff.csv` written
   by `--record`; every check of the design passes. With the release bars
   (`--release`, R26) the same GDS gives SIGNOFF PASS, 29 checks passed.
@@ -180,32 +188,27 @@ Closed:
 
 Open (each is listed in [signoff/pending](signoff/pending)):
 
-- `make signoff` has not run end to end in one invocation from a clean
-  checkout (`flow:make_signoff`), so the block is not signed off and release
-  1.0 is not made. The chain was cut for that run: the router and the ECO's
-  routing run at 14 threads, the flow's final report writes the database,
-  netlist and SPEF without the stock drop analysis and images (the GDS is
-  unchanged, by `strmcmp`), the final stage reports and the global-route
-  screens, which gated nothing, are left out, the proofs run beside the flow
-  and the own checks (each under 4 GB) beside the sign-off. The measured
-  stage times below sum to about 4 h 35 min.
+- Release 1.0 needs one `make signoff` run from a clean checkout that passes
+  (`flow:make_signoff`). R33 measured the chain in one invocation, with the
+  proofs beside the flow and the own checks beside the sign-off:
 
-  | stage | time | source |
+  | stage | time | peak memory |
   | --- | --- | --- |
-  | synthesis | 8 min | R18 flow logs |
-  | floorplan, placement and its report | 21 min | R18 flow logs |
-  | clock tree, shift hold and two stage reports | 11 min | R18 flow logs |
-  | global route and two stage reports | 52 min | R18 flow logs |
-  | detailed routing | 55 min at 14 threads (115 at 8) | R31 (R28) |
-  | ECO with its two extractions | about 38 min with 21.5 of routing at 14 threads (68 with 52 at 8) | R32 (R29) |
-  | fill, final database and GDS | 3 min | measured on R22's ECO database |
-  | views, three sessions | 13 min | R30 |
-  | sign-off at `-j 8`, own checks beside it | 73 min | R23 |
+  | synthesis | 6.1 min | 9.7 GiB |
+  | floorplan, placement and its report | 16.3 min | 4.1 GiB |
+  | clock tree, shift hold and two stage reports | 8.1 min | 3.1 GiB |
+  | global route and two stage reports | 36.9 min | 5.4 GiB |
+  | detailed routing at 14 threads | 50.5 min | 37.0 GiB |
+  | ECO with its two extractions and four routing attempts | 59.0 min (26.8 of it in three attempts stopped by DRT-1231) | 36.4 GiB |
+  | fill, final database and GDS | 1.8 min | 1.3 GiB |
+  | views, three sessions | 7.5 min | 3.5 GiB |
+  | sign-off at `-j 8`, own checks beside it | 52.2 min | 46.5 GiB used on the machine, 2.8 GiB swap |
+  | all | 3 h 59 min | |
 
   A run with `--record` writes its figures to `runs/signoff.csv` without
   comparing them, so its record check is not applicable and it cannot carry
   the release bars too. `make release` runs them after `make signoff` on the
-  same GDS (about 90 min).
+  same GDS (about 90 min, R26).
 - The cause of the router's stops on pins without an access point (DRT-1231,
   R19) on nets that the ECO did not touch was not found. R27 narrowed it down:
   pin access in the same session had found an access point for every pin, the
@@ -213,9 +216,11 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   kept its place, its one preferred access point and all 89 cells beside it
   through the ECO ([runs/r27_pin_access_probe.rst](runs/r27_pin_access_probe.rst)).
   `make eco` works round them by clearing those nets and routing again, which
-  costs a partial sweep each.
-- Thin margins in the final layout: hold +1.1 ps at FF and slew 317.4 ps
-  against 320 ps at SS (R23).
+  costs a partial sweep each. In R33 the ECO's routing stopped three times,
+  each time on the SE pin of a scan flop on a scan-enable net, which cost
+  26.8 min.
+- Thin margins: slew 316.5 ps against 320 ps at SS (R33; 317.4 ps in R23).
+  Hold at FF is the class that R33 missed by 0.105 ps (see Status).
 - CI took 20 min 45 s in a rehearsal of commit 09b507d on a fresh clone with
   an empty HOME and the machine otherwise idle, against the 20-minute aim
   (30 to 39 min before). Its critical path is the flow to global placement
@@ -236,25 +241,28 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   are taken from the cycle before, but that needs an added assumption on the
   design's state and was not adopted. ABC's PDR had not finished it after 40
   min. On a deliberately broken free-slot count the proof fails in 2 s, as an
-  induction failure with no reachable trace.
+  induction failure with no reachable trace. In R33, `make formal` beside the
+  flow passed 27 of 27 in 12.9 min, `quarter_radius6` the longest at 597 s.
 
 ## Release 1.0
 
 Release 1.0 is not made. It is to be the first commit at which one `make
 signoff` run from a clean checkout gives SIGNOFF PASS with every own check
-passing, and the README's figures are to come from that run. Since that run
-writes `runs/signoff.csv` with `--record`, the release bars are judged after
-it by `make release` on the same GDS. The candidate is the layout of R22 to
-R24: its hand-off (`make views` into `build/views`) holds the GDS with the
-SRAM macros as empty cells that the chip must merge, the final netlist, its
-SPEF, the abstract LEF, a min and a max Liberty model in `func` at SS and at
-FF and in `shift` at SS (R30), and the written SDC of each session;
-doc/integration.rst says how to place and sign off two copies. `signoff run
-signoff/dbf.toml --release` on that GDS gives SIGNOFF PASS, 29 checks passed
-and 5 not applicable, in 89 min at `-j 14` (R26, configuration of commit
-c561e13, the machine to itself). Its first run (R25, beside R24 while the
-machine was swapping) had failed on `rtl` alone, because that check's
-`read_slang` synthesis had not finished within its 15-minute time-out
+passing, and the README's figures are to come from that run. The one run so
+far (R33) failed on hold at FF by 0.105 ps and on its own call of the scan
+shift, both fixed since (see Status). Since that run writes
+`runs/signoff.csv` with `--record`, the release bars are judged after it by
+`make release` on the same GDS. The hand-off (`make views` into
+`build/views`) holds the GDS with the SRAM macros as empty cells that the
+chip must merge, the final netlist, its SPEF, the abstract LEF, a min and a
+max Liberty model in `func` at SS and at FF and in `shift` at SS, and the
+written SDC of each session; doc/integration.rst says how to place and sign
+off two copies. On R22's GDS, made stage by stage, `signoff run
+signoff/dbf.toml --release` gave SIGNOFF PASS, 29 checks passed and 5 not
+applicable, in 89 min at `-j 14` (R26, configuration of commit c561e13, the
+machine to itself). Its first run (R25, beside R24 while the machine was
+swapping) had failed on `rtl` alone, because that check's `read_slang`
+synthesis had not finished within its 15-minute time-out
 ([runs/r23_signoff.rst](runs/r23_signoff.rst)).
 
 ## Building and testing
