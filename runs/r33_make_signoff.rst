@@ -338,8 +338,12 @@ output folder; a partial run, so no sign-off):
 
    PASS  electrical   13 of 13 items passed, 494 s
    PASS  slack        36 of 36 items passed, 497 s
+   PASS  clocks       10 of 10 items passed, 826 s
+   figures: period_ns=1.176 setup_slack_ns=0.006489 hold_slack_ns=0.006977
+   SIGNOFF PARTIAL dbf (not signed off): 3 passed; not run: lock, design, ...
 
 Hold is +7.0 ps at FF, +14.3 ps at TT and +8.5 ps at SS in both modes, setup +6.5 ps at SS,
-and the worst slew 316.7 ps at SS against 320 ps (from the check's timing reports). R34's
+the worst slew 316.7 ps at SS against 320 ps (from the check's timing reports), and the
+worst clock-pin slew at TT 44.7 ps, as in R33. R34's
 layout is not signed off: the other checks were not run on it, and the release needs the whole
 chain again in one ``make signoff`` run from an empty folder.

@@ -32,4 +32,4 @@ r30,d87d1a9 (final database of r22),hand-off views,,,,,,,"min and max Liberty mo
 r31,09b507d (global route of r18),detailed route at 14 threads,,,,,0,,"flow/route.tcl at 14 threads on clips of 14: sweeps of 19.8 and 18.2 min (r28 at 8 threads: 40.8 and 41.0), the same markers after every step as r28 (48366, 10921, 497, 99, 9, 4, 4, 0), the same wire (1.565 m) and vias; 54.6 min in all (r28: 1 h 55 min); 37.6 GB peak, no swap; not taken further"
 r32,09b507d (edit database of r19),ECO routing at 14 threads,,,,,0,,"flow/eco_route.tcl at 14 threads: the same markers as r29 (952, 374, 1, 1, 0), the same wire (1.572 m) and vias; 21.5 min (r29 at 8 threads: 52 min); 37.9 GB peak, no swap; not taken further"
 r33,849e9fb,make signoff from a clean checkout,6.5,,-0.1,0,0,26609,"one make signoff invocation on a fresh clone with an empty build folder: 3 h 59 min (flow and views 3 h 6.5 min, proofs 27 of 27 beside it in 12.9 min, sign-off 52 min at -j 8); router markers as r31, peak 37.0 GiB; ECO: 277 hold buffers, 13 slew buffers, 1 cell to LVT, 3 clock leaves split, three routing attempts stopped by DRT-1231 (26.8 min), hold at FF -0.1 ps after; SIGNOFF FAIL on hold at FF (-0.105 ps, 1 of 81,886 endpoints, both modes), 27 checks passed; own checks: scan shift could not run on the filled database (8 of 8 chains pass by hand on 6_final.v), four-state, Vt mix (94.5% RVT), views 6 of 6, floorplan pass"
-r34,2d1f3c8 (routed database of r33),ECO with the clock leaves split before the repairs,6.5,,7.0,,0,,"make eco on r33's routed database: the same 3 leaves split, then 13 slew buffers, 1 cell to LVT, 329 hold buffers (r33: 277); the same three DRT-1231 stops, then 1107, 394, 0 markers; 61.5 min, 36.5 GiB; ECO extraction after: hold +7.0 ps at FF (r33: -0.1); signoff --only slack,electrical,clocks on its GDS: slack and electrical pass, hold +7.0 ps FF, +8.5 SS, +14.3 TT, setup +6.5 ps SS, slew 316.7/320 ps; not signed off"
+r34,2d1f3c8 (routed database of r33),ECO with the clock leaves split before the repairs,6.5,,7.0,,0,,"make eco on r33's routed database: the same 3 leaves split, then 13 slew buffers, 1 cell to LVT, 329 hold buffers (r33: 277); the same three DRT-1231 stops, then 1107, 394, 0 markers; 61.5 min, 36.5 GiB; ECO extraction after: hold +7.0 ps at FF (r33: -0.1); signoff --only slack,electrical,clocks on its GDS: all three pass, hold +7.0 ps FF, +8.5 SS, +14.3 TT, setup +6.5 ps SS, slew 316.7/320 ps; not signed off"

@@ -34,9 +34,9 @@ repaired hold first and split three clock leaves after, and the split copy
 of `clkbuf_5_31_0_clk_regs` clocked the launching register 11.1 ps earlier
 than the repair had seen, which spent its 10 ps margin. The ECO now splits
 the leaves before it repairs. On R33's routed database (R34) it added 329
-hold buffers where R33 had 277, and the sign-off's slack and electrical
-checks, run alone on the result, pass: hold +7.0 ps at FF, setup +6.5 ps at
-SS. `make signoff` now gives the scan shift the final netlist. Release 1.0
+hold buffers where R33 had 277, and the sign-off's slack, electrical and
+clocks checks, run alone on the result, pass: hold +7.0 ps at FF, setup
++6.5 ps at SS. `make signoff` now gives the scan shift the final netlist. Release 1.0
 needs the next `make signoff` run from an empty folder (see Open).
 
 Before the chain ran in one invocation, the GDS of R22, made by the same
