@@ -7,21 +7,30 @@ to place them, to connect their supply and clock, and to sign off the paths
 around them. The port behaviour is in the DBF interface notes and the function
 in the DBF debanding filter specification.
 
-Every figure names its run. The layout is the final database, which is R18's
-routed block with the routed-database ECO routed to the end (run R22) and taken
-to GDS, and the hand-off views were written from it by the sessions of
-``make views``. Run R23 is the whole sign-off of that GDS, and figures marked
-"R23" are its own. Figures marked "R23 read-back" were measured on the final
-views by the read-back scripts (``scripts/views/run.sh``), recorded in the run
-record "R23 views: read-back of the final views". Figures marked "R23 own
-checks" are from the project's four-state, scan shift and floorplan checks on
-the final database, recorded in the run record "R23 to R26: whole sign-off of
-the GDS after the ECO" (section Own checks on the final database), and the Vt
-mix is from the run record "Vt mix of the final database (R23)". Figures marked
-"R30 read-back" come from the run record "R30 views: min and max timing
-models from the block's derated timing", which read back the min and max
-models written from the same final database. Figures marked "final views" were read from the written files.
-Per-Vt leakage is still that of run R16, the whole sign-off of R15's layout.
+Every figure names its run. The layout and the views are those of run R35, in
+which one ``make signoff`` from a clean checkout of commit 2e1cfcb built the
+block from synthesis through placement, clock tree, global route, detailed
+routing, the routed-database ECO and fill to the GDS, wrote the views with
+``make views`` and then signed off the GDS with the project's own checks beside
+it. Detailed routing and the ECO's routing both worked on clips of 14
+global-route cells, and nothing was continued by hand. The run is recorded in
+"R35: make signoff from a clean checkout, the release run".
+
+R35's verdict is SIGNOFF PASS in both modes at every corner, with 28 checks
+passed and the checks for frozen files, antenna, rebuilt views, levels, faults
+and the figure record not applicable. Every own check passed as well. Figures
+are tagged as follows:
+
+* "R35" figures come from the sign-off's own report.
+* "R35 read-back" figures were measured on R35's views by the read-back scripts
+  (``scripts/views/run.sh``), which ``make signoff`` runs beside the sign-off.
+* "R35 own checks" figures come from the scan shift, four-state and floorplan
+  checks on R35's final netlist and database, and "Vt mix (R35)" from the Vt
+  mix of the same database.
+* "R35 views" figures were read from the written view files.
+
+Per-Vt leakage is still that of run R16, the whole sign-off of R15's layout,
+because no later run has split the leakage by Vt.
 
 Views
 -----
@@ -66,13 +75,13 @@ Outline and pins
      - run
    * - outline (die)
      - 259.20 x 274.32 um, origin at the lower left
-     - R23 read-back
+     - R35
    * - core
      - 254.88 x 270.00 um, 2.16 um inside each edge
-     - R23
+     - R35
    * - LEF class
      - ``BLOCK``, both copies placed ``R0``
-     - R23 read-back
+     - R35 views
 
 Every signal pin is a 0.192 um deep, 0.024 um wide shape on the edge, on the
 kit's M4 or M5 track (0.012 um plus a multiple of 0.048 um from the block's
@@ -104,11 +113,11 @@ origin).
 We place each copy with its origin on a multiple of 0.048 um in both axes, so
 that its pins sit on the chip's M4 and M5 tracks. OpenROAD's detailed router
 finds a planar access point on every pin of both copies placed this way
-(R23 read-back, 433 points, none missing).
+(R35 read-back, 433 points, none missing).
 
 The abstract obstructs M1 to M9 and the Vt layers over (0, 0) to
 (257.04, 274.067) um. The strips outside it (2.16 um on the east, 0.253 um on
-the north) hold no metal in the GDS (R23 read-back). Nothing of the chip may be
+the north) hold no metal in the GDS (R35 read-back). Nothing of the chip may be
 routed over the block.
 
 Power
@@ -126,10 +135,10 @@ from y = 2.151 to 272.169 um:
      - run
    * - VSS
      - 3.36 + 21.6 k
-     - R23 read-back
+     - R35 views
    * - VDD
      - 6.56 + 21.6 k
-     - R23 read-back
+     - R35 views
 
 Inside the block the rails are on M1 and M2 and the straps on M5, M6, M7, M8
 (east-west, 1.6 um at 21.6 um) and M9. The chip's grid meets the block only on
@@ -162,20 +171,20 @@ between the supplies and those pins:
    * - static drop, ideal supplies on the M9 pins
      - 1.53% (10.7 mV)
      - 1.17% (8.18 mV)
-     - R23
+     - R35
    * - place of the worst drop
      - quarter chroma macro
      - quarter chroma macro
-     - R23
+     - R35
    * - left to the chip's grid
      - 1.47%
      - 1.83%
-     - R23
+     - R35
 
 The worst drop on both rails is at the macro of
 ``u_line_store.u_bank_controller.u_quarter_chroma``, near the block's north-east
-corner. Power on the workload is 63.1 mW at TT, of which 31.9 mW is the
-macros' power from the specification's figure (R23). Both drop and power rest
+corner. Power on the workload is 63.04 mW at TT, of which 31.87 mW is the
+macros' power from the specification's figure (R35). Both drop and power rest
 on that macro figure and are estimates.
 
 Clock
@@ -192,29 +201,31 @@ mode ``shift`` at 10 ns (100 MHz). The two never run together.
      - SS
      - TT
      - FF
-   * - mean arrival at the registers (R23)
-     - 595.1
-     - 427.0
-     - 331.0
-   * - earliest and latest register, with derates (R23 read-back)
-     - 423.8, 743.4
+   * - mean arrival at the registers (R35)
+     - 594.0
+     - 425.8
+     - 329.7
+   * - earliest and latest register, with derates (R35 read-back)
+     - 423.7, 744.5
      - not measured
-     - 247.5, 435.4
-   * - earliest and latest register, without derates (R23 read-back)
-     - 446.1, 708.0
+     - 247.2, 435.3
+   * - earliest and latest register, without derates (R35 read-back)
+     - 446.0, 709.1
      - not measured
-     - 260.6, 414.7
-   * - port registers from the mean, worst (R23, limit 58.8)
-     - 39.7
-     - 25.6
-     - 18.2
+     - 260.3, 414.6
+   * - port registers from the mean, worst (R35, limit 58.8)
+     - 40.6
+     - 26.8
+     - 19.6
 
 The models carry the insertion delay with derates, the earliest register as
 ``min_clock_tree_path`` and the latest as ``max_clock_tree_path`` on ``clk``
-(R30 read-back). The chip balances the flops that talk to the block to the
+(R35 read-back). The chip balances the flops that talk to the block to the
 block's mean arrival, since the port budgets count from it. The ``shift``
-model carries the same insertion delay as the slow ``func`` model (model
-read-back). The ``clk`` pin load is 12.2 fF in the slow model (final views).
+model carries the same insertion delay as the slow ``func`` model (R35
+read-back). The ``clk`` pin load is 12.35 fF in the slow models and 12.58 fF in
+the fast ones (R35 views). The worst slew at a register clock pin is 44.7 ps at
+TT, against a limit of 60 ps (R35).
 
 Port budgets
 ------------
@@ -258,8 +269,8 @@ uncertainty is 35 ps and hold uncertainty 8 ps. In mode ``shift`` every stream
 and scan port has 4000 ps. ``rst_n`` is bounded to 1 ns from the pin and has
 no hold check. ``out_type[0]`` is tied low, since the types in use are 0 and 2.
 
-Within these budgets R23 leaves 298.05 ps at ``in_ready`` for setup at SS and
-45.14 ps at ``out_data[26]`` for hold at FF. In ``func`` every ``scan_out`` is
+Within these budgets R35 leaves 294.98 ps at ``in_ready`` for setup at SS and
+45.58 ps at ``out_data[26]`` for hold at FF. In ``func`` every ``scan_out`` is
 held low by its gate and has no path.
 
 Timing models
@@ -325,11 +336,11 @@ block's derates, so the chip's own cell derates must not reach the copies
 same for ``-early``), or the block is derated twice.
 
 The models agree with the block as signed off to 0.0 ps at every port in every
-session, and so does their insertion delay (R30 read-back). The read-back
+session, and so does their insertion delay (R35 read-back). The read-back
 fails a model that is more than 5 ps optimistic or 10 ps pessimistic at any
 port. We therefore ask no margin of the chip for the copies. The figures at
 the ports, counted from the clock edge at ``clk`` with 10 fF on each output,
-are those of the block (R30 read-back, worst port of each group, in ``func``
+are those of the block (R35 read-back, worst port of each group, in ``func``
 except ``scan_out``, which has arcs in ``shift`` only):
 
 .. list-table::
@@ -341,41 +352,41 @@ except ``scan_out``, which has arcs in ``shift`` only):
      - FF
      - run
    * - ``in_data`` setup, hold
-     - -234.1, 479.2
-     - -158.9, 284.5
-     - R30 read-back
+     - -233.6, 478.3
+     - -158.0, 284.1
+     - R35 read-back
    * - ``in_valid`` setup, hold
-     - -30.9, 461.8
-     - -49.0, 277.9
-     - R30 read-back
+     - -11.6, 442.4
+     - -37.1, 268.7
+     - R35 read-back
    * - ``out_ready`` setup, hold
-     - -94.7, 468.3
-     - -85.9, 275.8
-     - R30 read-back
+     - -93.1, 466.7
+     - -84.5, 274.4
+     - R35 read-back
    * - ``scan_in`` setup, hold
-     - -297.0, 465.7
-     - -195.9, 280.2
-     - R30 read-back
+     - -296.5, 461.3
+     - -195.4, 277.8
+     - R35 read-back
    * - ``in_ready`` clock to output, late and early
-     - 857.6, 745.7
-     - 457.4, 400.3
-     - R30 read-back
+     - 860.0, 747.9
+     - 459.1, 401.8
+     - R35 read-back
    * - ``out_valid`` clock to output, late and early
-     - 849.5, 736.3
-     - 462.4, 404.9
-     - R30 read-back
+     - 846.7, 733.6
+     - 460.2, 402.9
+     - R35 read-back
    * - ``out_data`` clock to output, late and early
-     - 835.4, 644.1
-     - 444.9, 353.6
-     - R30 read-back
+     - 829.6, 642.7
+     - 441.5, 352.4
+     - R35 read-back
    * - ``scan_out`` clock to output, late and early (``shift``)
-     - 896.5, 695.0
+     - 888.2, 688.6
      - no model
-     - R30 read-back
+     - R35 read-back
 
 The ``shift`` model's figures at every other port equal the slow ``func``
-model's (R30 read-back). The derates account for up to 41.4 ps (``func``
-SS), 22.5 ps (``func`` FF) and 42.7 ps (``shift`` SS) of these figures, the
+model's (R35 read-back). The derates account for up to 41.3 ps (``func``
+SS), 22.4 ps (``func`` FF) and 42.3 ps (``shift`` SS) of these figures, the
 difference from the block timed without them. No port path of the block starts
 or ends on a macro, so these figures do not rest on the macros' typical-only
 timing.
@@ -394,21 +405,22 @@ The models still leave out:
 
 Further points for a chip run:
 
-* Each output pin of the models has a capacitance (up to 9.8 fF at
-  ``out_data[1]``, 6.3 fF at ``out_valid``) that OpenSTA adds to the outside
-  load (final views).
+* Each output pin of the models has a capacitance (up to 9.57 fF at
+  ``out_data[1]``, 6.22 fF at ``out_valid``) that OpenSTA adds to the outside
+  load (R35 views).
 * VDD and VSS appear as input pins, not as supply pins.
 * The six libraries have names of their own, so one run can read all of them
   without the warning of two libraries of one name (STA-1140).
 * The func models have no arc at ``scan_out``. With ``scan_en`` held at 0,
   OpenSTA carries the constant through the AND gates ahead of the
-  ``scan_out`` buffers (see Scan) to the ports (R30 read-back).
+  ``scan_out`` buffers (see Scan) to the ports, and the func libraries
+  carry no arc at those pins (R35 views).
 * The shift model has arcs at every port but ``rst_n`` and the tied
-  ``out_type[0]`` (final views). Its session holds
+  ``out_type[0]`` (R35 views). Its session holds
   the SE pins of the scan flops and the ``scan_out`` gates at 1 and leaves the
   SE pins of the clock gates free, so that the clock passes every clock gate as
-  it does in shift. The model's arcs at ``scan_en`` (535.3 ps setup, 169.2 ps
-  hold, final views) come from those free SE pins, so the chip holds
+  it does in shift. The model's arcs at ``scan_en`` (532.1 ps setup, 165.1 ps
+  hold, R35 views) come from those free SE pins, so the chip holds
   ``scan_en`` in ``shift`` or budgets it.
 * The shift model's figures at ``in_data``, ``in_type`` and the input flags
   come from the scan flops' D check without a condition and are the func
@@ -443,20 +455,21 @@ length returns its input inverted.
    * - 0, 1, 2
      - 5,001
      - inverted
-     - R23 own checks
+     - R35 own checks
    * - 3 to 7
      - 5,000
      - not inverted
-     - R23 own checks
+     - R35 own checks
 
-The scan shift simulation passed all eight chains on the final netlist (R23
-own checks).
+The scan shift simulation traced 40,003 scan flops, none of them off a chain,
+and passed all eight chains on R35's final netlist (R35 own checks).
 
 Outside shift each ``scan_out`` should stay low. The flow inserts an AND with
 ``scan_en`` ahead of each ``scan_out`` port buffer at scan stitching, from
 commit 624e793 on, and the final netlist holds all eight gates
-(``scan_out_gate_0`` to ``scan_out_gate_7``). In the four-state run on that
-netlist every ``scan_out`` is known and low from reset on (R23 own checks).
+(``scan_out_gate_0`` to ``scan_out_gate_7``, R35 views). In the four-state
+run on that netlist every ``scan_out`` is known and low from reset on (R35 own
+checks).
 
 Vt mix and leakage
 ------------------
@@ -470,38 +483,38 @@ Vt mix and leakage
      - leakage at TT
      - run
    * - RVT
-     - 135,414 (94.5%)
+     - 135,456 (94.5%)
      - 24.4 uW
-     - count Vt mix (R23), leakage R16
+     - count Vt mix (R35), leakage R16
    * - LVT
-     - 7,877 (5.5%)
+     - 7,876 (5.5%)
      - 10.3 uW
-     - count Vt mix (R23), leakage R16
+     - count Vt mix (R35), leakage R16
    * - SLVT
      - 0
      - none
-     - Vt mix (R23)
+     - Vt mix (R35)
    * - SRAM macros (7 of 256x128, 1 of 256x64)
      - 8
      - 1,031 uW, typical model only (estimate)
-     - count Vt mix (R23), leakage R16
+     - count Vt mix (R35), leakage R16
    * - block
      -
      - 1.066 mW
-     - R23 power
+     - R35 power
 
-The counts are of the logic cells of the final database, with its 9,536 tap,
-85,659 fill and 129,754 decap cells counted apart, and the final GDS holds the
-same counts. The standard-cell leakage includes the tap, fill and decap cells.
-Its split by Vt and the macros' share were reported for R15's layout (R16)
-only. No later run splits the leakage, so the per-Vt figures above are those of
-R15's layout, not of the final database.
+The counts are of the 143,332 logic cells of R35's final database, with its
+9,536 tap, 85,656 fill and 129,747 decap cells counted apart, and R35's GDS
+holds the same counts. The block's leakage of 1.066 mW is R35's and includes
+the tap, fill and decap cells. Its split by Vt and the macros' share were
+reported for R15's layout (R16) only. No later run splits the leakage, so the
+per-Vt and macro figures above are R15's and not R35's.
 
 Layers
 ------
 
 The block routes signals on M2 to M7. Its grid uses M1 and M2 for rails, M5 to
-M9 for straps, and M9 for its supply pins. R23 found no signal wire above M7.
+M9 for straps, and M9 for its supply pins. R35 found no signal wire above M7.
 The block still leaves no layer to the chip over its outline, because its own
 M8 and M9 straps run across it and the abstract obstructs every metal. Chip
 wires go around the copies, and the chip's supply meets them on M9 as above.
@@ -512,9 +525,13 @@ Layout
 The GDS holds the standard cells and all routing. The eight SRAM instances
 (``fakeram_256x128`` seven times, ``fakeram_256x64`` once) are cells with no
 layout, so the chip merges the SRAM layouts into those cells before its own
-DRC and LVS. R23's DRC and LVS took the macros as their LEF pins. The layer
-numbers are those of the kit's KLayout technology (for example M4 at 40/0, its
-pins at 40/251 and its labels at 40/2).
+DRC and LVS. The layer numbers are those of the kit's KLayout technology (for
+example M4 at 40/0, its pins at 40/251 and its labels at 40/2).
+
+R35's layout has 1.566 m of signal wire and no router violation. Its DRC and
+LVS were clean and took the macros as their LEF pins. The DRC deck ran on 146
+of the die's 728 windows, and its 101,825 markers in 15 rules that stock blocks
+also break were not judged.
 
 Rebuilding the views
 --------------------
@@ -524,35 +541,35 @@ From a clean checkout:
 #. ``make platform`` runs ``flow/setup_platform.sh`` and builds the kit copy
    in ``build/platform/asap7`` with RVT and LVT cells only (no SLVT).
 #. ``make views`` runs the flow from synthesis through the routed-database ECO
-   to the GDS and writes the views. The detailed router now works on clips of
-   14 global-route cells (``ROUTE_CLIP_SIZE``): on R18's global route it took
-   1 h 55 min to zero markers with 33.8 GB peak resident and no swap (R28),
-   where the router's own clips of 7 had needed about 3 h 38 min, 47.8 GB and
-   swap (R18). The ECO's routing uses the same clips (R29).
+   to the GDS and writes the views. Detailed routing and the ECO's routing work
+   on clips of 14 global-route cells (``ROUTE_CLIP_SIZE``) at 14 threads. The
+   ECO splits the worst clock leaves before its repairs, so that hold is
+   repaired against the launch clocks of the split tree.
 #. ``scripts/views/run.sh`` reads the views back, and
    ``scripts/views/run.sh --self-test`` shows that it fails on bad views.
 
-The final views were written by the sessions of ``make views`` and the GDS by
-its finish commands, but the ECO's routing was continued by hand from the ECO's
-edit database (R22), both with clips of 7 before the change above; ``make
-views`` from a clean checkout would route the block with clips of 14, and that
-layout has not been taken through the ECO or signed off. ``make views`` from a
-clean checkout has not been run in one invocation.
+``make signoff`` runs ``make views`` and then the sign-off with the own checks
+beside it, and R35's GDS and views were made this way in one invocation of 3 h
+59 min 44 s. In R35 detailed routing took 49.7 min at a peak of 36.6 GiB, and
+the ECO 58.8 min at 36.8 GiB, without swap. The ECO split 3 of the 11 clock
+leaves over 60 ps at SS.
+
+The ECO's routing stopped three times in its first sweep with DRT-1231, on the
+SE pins of three scan flops whose scan-enable nets the ECO had not changed.
+``make eco`` clears such a net and routes again, and its fourth attempt ended
+with no router markers. The cause of the stops has not been found.
 
 Open points
 -----------
 
-* R23 passed every check of the design. Its verdict was still a fail, because
-  four rows of ``signoff/pending`` (hold, setup at SS, slew and clock-pin
-  slew) no longer had anything failing under them. The rows have been removed
-  and the sign-off of the same GDS (R24) gave SIGNOFF PASS with the same
-  figures, also with the release bars (R26). ``make signoff`` from a clean
-  checkout in one invocation has not been run, so the block is not signed off
-  yet.
-* The margins are thin: hold at FF is +1.1 ps in both modes, the worst slew
-  at SS is 317.4 ps against the limit of 320 ps and setup at SS is +4.9 ps
-  (R23). The hold and slew figures rest on the sign-off's own extraction, with
-  the macros' typical-only timing derated by 10%.
+* The release bars (``signoff run --release``) were judged after R35 on the
+  same GDS (R36) and gave SIGNOFF PASS, 29 checks passed, with every figure of
+  R35's record matched.
+* The margins are thin. Hold is +6.977 ps at FF in both modes, +8.5 ps at SS
+  and +14.3 ps at TT. Setup at SS is +6.489 ps, and the worst slew at SS is
+  316.7 ps against the limit of 320 ps (R35). The hold and slew figures rest on
+  the sign-off's own extraction, with the macros' typical-only timing derated
+  by 10%.
 * The models' clock-to-output arcs equal the block's figures at 10 fF outside
   the pin only. At other loads they follow the driver's nominal slope scaled
   by the cell derate, which has not been compared with the block.

@@ -33,3 +33,5 @@ r31,09b507d (global route of r18),detailed route at 14 threads,,,,,0,,"flow/rout
 r32,09b507d (edit database of r19),ECO routing at 14 threads,,,,,0,,"flow/eco_route.tcl at 14 threads: the same markers as r29 (952, 374, 1, 1, 0), the same wire (1.572 m) and vias; 21.5 min (r29 at 8 threads: 52 min); 37.9 GB peak, no swap; not taken further"
 r33,849e9fb,make signoff from a clean checkout,6.5,,-0.1,0,0,26609,"one make signoff invocation on a fresh clone with an empty build folder: 3 h 59 min (flow and views 3 h 6.5 min, proofs 27 of 27 beside it in 12.9 min, sign-off 52 min at -j 8); router markers as r31, peak 37.0 GiB; ECO: 277 hold buffers, 13 slew buffers, 1 cell to LVT, 3 clock leaves split, three routing attempts stopped by DRT-1231 (26.8 min), hold at FF -0.1 ps after; SIGNOFF FAIL on hold at FF (-0.105 ps, 1 of 81,886 endpoints, both modes), 27 checks passed; own checks: scan shift could not run on the filled database (8 of 8 chains pass by hand on 6_final.v), four-state, Vt mix (94.5% RVT), views 6 of 6, floorplan pass"
 r34,2d1f3c8 (routed database of r33),ECO with the clock leaves split before the repairs,6.5,,7.0,,0,,"make eco on r33's routed database: the same 3 leaves split, then 13 slew buffers, 1 cell to LVT, 329 hold buffers (r33: 277); the same three DRT-1231 stops, then 1107, 394, 0 markers; 61.5 min, 36.5 GiB; ECO extraction after: hold +7.0 ps at FF (r33: -0.1); signoff --only slack,electrical,clocks on its GDS: all three pass, hold +7.0 ps FF, +8.5 SS, +14.3 TT, setup +6.5 ps SS, slew 316.7/320 ps; not signed off"
+r35,2e1cfcb,make signoff from a clean checkout (release 1.0),6.5,,7.0,0,0,26613,"one make signoff invocation on a fresh clone with an empty build folder: 3 h 59 min 44 s (flow and views 3 h 3.5 min, proofs 27 of 27 beside it in 13.1 min, sign-off 56.3 min at -j 8 with the own checks beside it); router markers as r31 and r33, peak 36.6 GiB; ECO as r34: 3 clock leaves split first, 13 slew buffers, 1 cell to LVT, 329 hold buffers, three routing attempts stopped by DRT-1231 (27.4 min); SIGNOFF PASS, 28 checks passed, hold +7.0 ps FF, +14.3 TT, +8.5 SS, slew 316.7/320 ps, clock-pin slew 44.7 ps, drop 1.53/1.17%, 63.04 mW; own checks all pass: scan shift 8 of 8, four-state, Vt mix (94.5% RVT), views 6 of 6, floorplan and its bad input"
+r36,2e1cfcb (GDS of r35),release bars on the release GDS,6.5,,7.0,0,0,26613,"make release (signoff run --release -j 8) in r35's clone with signoff/pending emptied as in the release commit: SIGNOFF PASS, 29 checks passed, record 20 of 20 figures against r35's runs/signoff.csv; 56 min 31 s with the machine to itself, routing check 55.1 min"

@@ -7,7 +7,7 @@ with error feedback and dither, and returns it on a second stream with a
 statistics packet after each stripe. It is one flat hardened block, `dbf`, in
 ASAP7 with RVT and LVT cells only, clocked at 850 MHz, with eight SRAM macros.
 
-![Final routed layout of the make signoff run R33, drawn from its final DEF: logic west, the eight SRAM macros east in four columns with the channels and the corridor between them](runs/route.png)
+![Final routed layout of the release run R35, drawn from its final DEF: logic west, the eight SRAM macros east in four columns with the channels and the corridor between them](runs/route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 [doc/interface.rst](doc/interface.rst), the integration notes
@@ -17,66 +17,52 @@ The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not made. The first
-`make signoff` run from a clean checkout (run R33, commit 849e9fb, a fresh
-clone with an empty build folder) ran to its end in one invocation in 3 h 59
-min, and gave SIGNOFF FAIL on one class: hold at FF, by 0.105 ps on one
-endpoint of 81,886, in both modes. Every other sign-off check passed (27 of
-28 applicable). Of the project's own checks, the scan shift could not run as
-`make signoff` called it (on the filled database, whose fillers, decaps and
-taps have no model); it passed all eight chains when run by hand on the same
-run's final netlist. The other own checks passed, and the views read back 6
-of 6 with the min and max models 0.0 ps from the block
-([runs/r33_make_signoff.rst](runs/r33_make_signoff.rst)).
+The block is **signed off**. One `make signoff` run from a clean checkout of
+commit 2e1cfcb (run R35: a fresh clone, an empty build folder, one
+invocation) built the layout from synthesis to GDS and the hand-off views in
+3 h 4 min, ran every proof beside the flow, and gave **SIGNOFF PASS** in both
+modes at every corner, 28 checks passed and 6 not applicable, with every one
+of the project's own checks passing beside it. The whole run took 3 h 59 min
+44 s ([runs/r35_make_signoff.rst](runs/r35_make_signoff.rst)). Release 1.0 is
+made from that run, and the release bars pass on its GDS (see Release 1.0).
 
-Both causes are fixed for the next run. The hold miss came from the ECO: it
-repaired hold first and split three clock leaves after, and the split copy
-of `clkbuf_5_31_0_clk_regs` clocked the launching register 11.1 ps earlier
-than the repair had seen, which spent its 10 ps margin. The ECO now splits
-the leaves before it repairs. On R33's routed database (R34) it added 329
-hold buffers where R33 had 277, and the sign-off's slack, electrical and
-clocks checks, run alone on the result, pass: hold +7.0 ps at FF, setup
-+6.5 ps at SS. `make signoff` now gives the scan shift the final netlist. Release 1.0
-needs the next `make signoff` run from an empty folder (see Open).
+The run before it (R33, commit 849e9fb) failed on hold at FF by 0.105 ps on
+one endpoint, because the ECO split three clock leaves after its hold repair
+and the split copy clocked the launching register 11.1 ps earlier than the
+repair had seen. The ECO now splits the leaves first, and in R35 hold at FF
+is +7.0 ps. R33's call of the scan shift could not trace the filled
+database; `make signoff` now gives it the final netlist, and all eight chains
+pass.
 
-Before the chain ran in one invocation, the GDS of R22, made by the same
-scripts stage by stage with detailed routing on clips of 7 global-route cells,
-gave SIGNOFF PASS in both modes at every corner (R24), also with the release
-bars (R26), with hold at FF +1.1 ps on a path that launches through the same
-split clock net.
-
-Each figure names its run. R33 is commit 849e9fb end to end: the RTL frozen
-at 3edda0f with the loaders' change, the flow with routing and the ECO's
-routing at 14 threads on clips of 14, the final report without the stock
-drop analysis, and the views as min and max libraries. R34 is the ECO of
-commit 2d1f3c8 on R33's routed database. R18 is the RTL of commit
-02eafd8 with the flow of commit 24577b2 to the routed database; R19 and R22
-are its ECO with the flow of commit d4d4799; R23, R24 and R26 are whole
-sign-offs of R22's GDS (configurations of commits 46c9557, 617c4e0 and
-c561e13). R28 to R32 measured routing and the views with the flows of commits
-5221348, 09b507d and d87d1a9 (see their records). Bench figures are from
-R33's `bench`, `coverage` and `mutants` checks, which equal R23's.
+Every figure below is R35's. R35 built and judged commit 2e1cfcb end to end:
+the RTL frozen at 3edda0f with the loaders' change, routing and the ECO's
+routing at 14 threads on clips of 14 global-route cells, the ECO with the
+clock leaves split before its repairs, and the views as min and max
+libraries. Bench figures are from R35's `bench`, `coverage` and `mutants`
+checks, which equal R23's. Earlier runs (R11 to R34) are listed in
+[runs/runs.csv](runs/runs.csv) with their records; R23, the sign-off of a GDS
+made stage by stage, is given in parentheses where it helps.
 
 | target | required | measured | source |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, func | 1.176 ns, setup slack >= 0 | +6.5 ps (R23: +4.9 ps) | R33 |
-| hold at every corner, func and shift | slack >= 0 | **-0.105 ps at FF on 1 of 81,886 endpoints**; +14.2 ps at TT, +9.4 ps at SS (R23: +1.1, +12.8 and +11.9 ps) | R33 |
-| input throughput, back-to-back stripes | `luma_per_cycle` >= 2.0 | 2.0000 | R33 `bench` (`test=workload`) |
-| longest line pass | <= 128 cycles (113 in the specification) | 113 | R33 `bench` (`test=workload`) |
-| function against the model | all bench runs pass | 12 of 12; gate-level runs on the synthesized and final netlists pass | R33 `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 100% and 100% | R33 `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors proved unable to reach the ports | R33 `mutants`, `formal/read_path.sby` |
-| size | 128,000 cells (the locked limit, corrected from the statement of work's estimate of 50,000) | 127,320 cells after synthesis, 143,280 logic cells in the GDS | R33 |
-| die area | at most 71,104 um2 | 71,104 um2 (259.20 x 274.32 um), core 254.88 x 270.00 um | R33 |
-| no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none), 94.5% RVT of logic cells in the final database and the GDS | R33 Vt mix |
-| routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens of 140,942 signal nets; DRC deck clean; LVS clean; 1.566 m of wire | R33 |
-| clock-pin slew at TT | <= 60 ps | 0 of 40,003 pins over, worst 44.7 ps | R33 |
-| slew at every corner | Liberty's and the SDC's limits | 0 pins over; worst 316.5 ps at SS against 320 ps | R33 |
-| static IR drop | <= 3% per rail | 1.53% on VDD (10.7 mV), 1.17% on VSS (8.18 mV), at the quarter chroma macro | R33 |
-| power on the workload | recorded | 63.0 mW at TT, with the macros' power from the specification | R33 |
-| scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops shift (run by hand on the final netlist: the run's own call failed, see above); four-state run passes with `scan_out` low | R33 own checks |
-| hand-off views | written from the final database and read back; models within 5 ps of the signed-off block | 6 of 6 read-back checks pass; min and max models within 0.0 ps of the block at every port in `func` at SS and FF and in `shift` | R33 own checks |
-| sign-off in both modes | SIGNOFF PASS from one `make signoff` run from a clean checkout | **SIGNOFF FAIL** on hold at FF (R33); R22's GDS, made stage by stage, gave SIGNOFF PASS (R24) and passed the release bars (R26) | R33, R24, R26 |
+| core clock at SS 0.63 V 100 C, func | 1.176 ns, setup slack >= 0 | +6.5 ps (R23: +4.9 ps) | R35 |
+| hold at every corner, func and shift | slack >= 0 | +7.0 ps at FF, +14.3 ps at TT, +8.5 ps at SS (R23: +1.1, +12.8 and +11.9 ps) | R35 |
+| input throughput, back-to-back stripes | `luma_per_cycle` >= 2.0 | 2.0000 | R35 `bench` (`test=workload`) |
+| longest line pass | <= 128 cycles (113 in the specification) | 113 | R35 `bench` (`test=workload`) |
+| function against the model | all bench runs pass | 12 of 12; gate-level runs on the synthesized and final netlists pass | R35 `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 100% and 100% | R35 `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors proved unable to reach the ports | R35 `mutants`, `formal/read_path.sby` |
+| size | 128,000 cells (the locked limit, corrected from the statement of work's estimate of 50,000) | 127,320 cells after synthesis, 143,332 logic cells in the GDS | R35 |
+| die area | at most 71,104 um2 | 71,104 um2 (259.20 x 274.32 um), core 254.88 x 270.00 um | R35 |
+| no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none), 94.5% RVT of logic cells in the final database and the GDS | R35 Vt mix |
+| routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens of 140,994 signal nets; DRC deck clean; LVS clean; 1.566 m of wire | R35 |
+| clock-pin slew at TT | <= 60 ps | 0 of 40,003 pins over, worst 44.7 ps | R35 |
+| slew at every corner | Liberty's and the SDC's limits | 0 pins over; worst 316.7 ps at SS against 320 ps | R35 |
+| static IR drop | <= 3% per rail | 1.53% on VDD (10.7 mV), 1.17% on VSS (8.18 mV), at the quarter chroma macro | R35 |
+| power on the workload | recorded | 63.0 mW at TT, with the macros' power from the specification | R35 |
+| scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops shift on the final netlist; four-state run passes with `scan_out` low | R35 own checks |
+| hand-off views | written from the final database and read back; models within 5 ps of the signed-off block | 6 of 6 read-back checks pass; min and max models within 0.0 ps of the block at every port | R35 own checks |
+| sign-off in both modes | SIGNOFF PASS from one `make signoff` run from a clean checkout | **SIGNOFF PASS**, 28 checks passed | R35 |
 
 ## RTL freeze
 
@@ -137,8 +123,9 @@ Closed:
   (R23): +4.9 ps setup at SS, +1.1 ps hold at FF, 0 slew and 0 clock-pin
   misses ([runs/r23_signoff.rst](runs/r23_signoff.rst)). In the one-invocation
   run R33 the same ECO left hold at FF 0.105 ps short on one endpoint,
-  because it split clock leaves after its hold repair; it now splits them
-  first (see Status).
+  because it split clock leaves after its hold repair. It now splits them
+  first, and in R35 it took hold at FF from -11.6 to +7.0 ps with 329 hold
+  buffers.
 - Whole sign-off of the final GDS (R23, R24) with `runs/signoff.csv` written
   by `--record`; every check of the design passes. With the release bars
   (`--release`, R26) the same GDS gives SIGNOFF PASS, 29 checks passed.
@@ -186,29 +173,35 @@ Closed:
   scan reorder and SRAM clock branches, global routing with no overflow and
   detailed routing to zero router violations.
 
-Open (each is listed in [signoff/pending](signoff/pending)):
-
-- Release 1.0 needs one `make signoff` run from a clean checkout that passes
-  (`flow:make_signoff`). R33 measured the chain in one invocation, with the
-  proofs beside the flow and the own checks beside the sign-off:
+- One `make signoff` run from a clean checkout in one invocation (R35): the
+  flow, the views, every proof beside the flow, then the whole sign-off with
+  the own checks beside it, SIGNOFF PASS and every own check passing. Its
+  stages, summed from `build/flow/stage_times.txt` (peak resident memory of
+  the largest call; the sign-off's row gives the machine's use):
 
   | stage | time | peak memory |
   | --- | --- | --- |
-  | synthesis | 6.1 min | 9.7 GiB |
-  | floorplan, placement and its report | 16.3 min | 4.1 GiB |
-  | clock tree, shift hold and two stage reports | 8.1 min | 3.1 GiB |
-  | global route and two stage reports | 36.9 min | 5.4 GiB |
-  | detailed routing at 14 threads | 50.5 min | 37.0 GiB |
-  | ECO with its two extractions and four routing attempts | 59.0 min (26.8 of it in three attempts stopped by DRT-1231) | 36.4 GiB |
+  | synthesis | 6.3 min | 9.7 GiB |
+  | floorplan, placement and its report | 16.6 min | 4.1 GiB |
+  | clock tree, shift hold and two stage reports | 8.5 min | 3.1 GiB |
+  | global route and two stage reports | 34.3 min | 5.4 GiB |
+  | detailed routing at 14 threads | 49.7 min | 36.6 GiB |
+  | ECO with its two extractions and four routing attempts | 58.8 min (27.4 of it in three attempts stopped by DRT-1231) | 36.8 GiB |
   | fill, final database and GDS | 1.8 min | 1.3 GiB |
-  | views, three sessions | 7.5 min | 3.5 GiB |
-  | sign-off at `-j 8`, own checks beside it | 52.2 min | 46.5 GiB used on the machine, 2.8 GiB swap |
-  | all | 3 h 59 min | |
+  | views, three sessions | 7.4 min | 3.5 GiB |
+  | sign-off at `-j 8`, own checks beside it | 56.3 min | 46.8 GiB used on the machine, up to 7.1 GiB swap |
+  | all | 3 h 59 min 44 s | |
 
-  A run with `--record` writes its figures to `runs/signoff.csv` without
-  comparing them, so its record check is not applicable and it cannot carry
-  the release bars too. `make release` runs them after `make signoff` on the
-  same GDS (about 90 min, R26).
+  The proofs passed 27 of 27 in 13.1 min beside the flow. Global route,
+  detailed routing and the ECO repeated R33's router markers and R34's ECO
+  exactly. A run with `--record` writes its figures to `runs/signoff.csv`
+  without comparing them, so its record check is not applicable and it cannot
+  carry the release bars too; `make release` runs them after it on the same
+  GDS (see Release 1.0).
+
+Open ([signoff/pending](signoff/pending) is empty, and none of these fails a
+check):
+
 - The cause of the router's stops on pins without an access point (DRT-1231,
   R19) on nets that the ECO did not touch was not found. R27 narrowed it down:
   pin access in the same session had found an access point for every pin, the
@@ -216,11 +209,12 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   kept its place, its one preferred access point and all 89 cells beside it
   through the ECO ([runs/r27_pin_access_probe.rst](runs/r27_pin_access_probe.rst)).
   `make eco` works round them by clearing those nets and routing again, which
-  costs a partial sweep each. In R33 the ECO's routing stopped three times,
-  each time on the SE pin of a scan flop on a scan-enable net, which cost
-  26.8 min.
-- Thin margins: slew 316.5 ps against 320 ps at SS (R33; 317.4 ps in R23).
-  Hold at FF is the class that R33 missed by 0.105 ps (see Status).
+  costs a partial sweep each. In R33 and R35 the ECO's routing stopped three
+  times, each time on the SE pin of a scan flop on a scan-enable net
+  (the same three pins in the same order), which cost 26.8 and 27.4 min.
+- Thin margins: slew 316.7 ps against 320 ps at SS, setup +6.5 ps at SS and
+  hold +7.0 ps at FF (R35). Hold at FF is the class that R33 missed by
+  0.105 ps.
 - CI took 20 min 45 s in a rehearsal of commit 09b507d on a fresh clone with
   an empty HOME and the machine otherwise idle, against the 20-minute aim
   (30 to 39 min before). Its critical path is the flow to global placement
@@ -242,28 +236,40 @@ Open (each is listed in [signoff/pending](signoff/pending)):
   design's state and was not adopted. ABC's PDR had not finished it after 40
   min. On a deliberately broken free-slot count the proof fails in 2 s, as an
   induction failure with no reachable trace. In R33, `make formal` beside the
-  flow passed 27 of 27 in 12.9 min, `quarter_radius6` the longest at 597 s.
+  flow passed 27 of 27 in 12.9 min, `quarter_radius6` the longest at 597 s,
+  and in R35 in 13.1 min.
 
 ## Release 1.0
 
-Release 1.0 is not made. It is to be the first commit at which one `make
-signoff` run from a clean checkout gives SIGNOFF PASS with every own check
-passing, and the README's figures are to come from that run. The one run so
-far (R33) failed on hold at FF by 0.105 ps and on its own call of the scan
-shift, both fixed since (see Status). Since that run writes
-`runs/signoff.csv` with `--record`, the release bars are judged after it by
-`make release` on the same GDS. The hand-off (`make views` into
-`build/views`) holds the GDS with the SRAM macros as empty cells that the
-chip must merge, the final netlist, its SPEF, the abstract LEF, a min and a
-max Liberty model in `func` at SS and at FF and in `shift` at SS, and the
-written SDC of each session; doc/integration.rst says how to place and sign
-off two copies. On R22's GDS, made stage by stage, `signoff run
-signoff/dbf.toml --release` gave SIGNOFF PASS, 29 checks passed and 5 not
-applicable, in 89 min at `-j 14` (R26, configuration of commit c561e13, the
-machine to itself). Its first run (R25, beside R24 while the machine was
-swapping) had failed on `rtl` alone, because that check's `read_slang`
-synthesis had not finished within its 15-minute time-out
-([runs/r23_signoff.rst](runs/r23_signoff.rst)).
+Release 1.0 is the commit that records run R35: `make signoff` from a clean
+checkout of commit 2e1cfcb gave SIGNOFF PASS with every own check passing,
+and the figures of this README and of doc/integration.rst are that run's. The
+commit changes no source, constraint or flow file from 2e1cfcb. It adds the
+run's record, `runs/signoff.csv` as the run wrote it, the layout picture
+redrawn from the run's final DEF, these notes, and an empty
+`signoff/pending`.
+
+The release bars were judged on the same GDS right after it (run R36: `make
+release`, that is `signoff run signoff/dbf.toml --release -j 8`, in the same
+clone with `signoff/pending` emptied as in this commit, the machine to
+itself). R36 gave **SIGNOFF PASS**, 29 checks passed and 5 not applicable
+(frozen, antenna, rebuilt, levels, faults), with the record check comparing
+20 of 20 figures against the `runs/signoff.csv` that R35 wrote, in 56 min
+31 s. Each of its figures equals R35's.
+
+To rebuild the release from this commit:
+
+1. Clone the repository with the specification's sign-off limits beside it,
+   link or make an empty `build/` folder, and run `make signoff` (about 4 h
+   on 15 cores and 48 GB, with detailed routing at 14 threads and up to
+   38 GiB resident). The run repeats exactly at the pinned thread counts:
+   R33 and R35 gave the same router markers, and R34 and R35 the same ECO.
+2. Run `make release` on the GDS that it made (about an hour at `-j 8`).
+3. Take the hand-off from `build/views`: the GDS with the SRAM macros as
+   empty cells that the chip must merge, the final netlist, its SPEF, the
+   abstract LEF, a min and a max Liberty model in `func` at SS and at FF and
+   in `shift` at SS, and the written SDC of each session. doc/integration.rst
+   says how to place and sign off two copies.
 
 ## Building and testing
 
