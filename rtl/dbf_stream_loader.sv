@@ -97,6 +97,11 @@ module dbf_stream_loader #(
   localparam int SLOT_BITS      = $clog2(DEPTH);
   localparam int LEVEL_BITS     = $clog2(DEPTH + 1);
   localparam int BANK_BITS      = BANKS > 1 ? $clog2(BANKS) : 1;
+  // Run-time wraps use shifts, masks and a compare, never / or %. An RTL read without
+  // optimization maps each / or % of an int to a full 32-bit divider.
+  localparam int BANK_SHIFT     = $clog2(BANKS);
+  localparam int FINE_SHIFT     = $clog2(FINE);
+  localparam int STORED_STEP    = STORED % DEPTH;
   localparam int HALVES         = (WORD + 63) / 64;
   localparam int LAND_COPIES    = WORD / 32;
   localparam int GROUPS         = (ROWS * COLUMN + 63) / 64;
@@ -170,7 +175,8 @@ module dbf_stream_loader #(
     end else begin
       if (offer_take) begin
         write_pass <= !write_pass;
-        offer_slot <= SLOT_BITS'((int'(offer_slot) + STORED) % DEPTH);
+        offer_slot <= int'(offer_slot) + STORED_STEP >= DEPTH ? SLOT_BITS'(int'(offer_slot) + STORED_STEP - DEPTH)
+                                                              : SLOT_BITS'(int'(offer_slot) + STORED_STEP);
       end
       queued <= queued + {1'b0, offer_take} - {1'b0, pass_end};
     end
@@ -221,12 +227,12 @@ module dbf_stream_loader #(
       last_line <= ID_BITS'(high >= LINE_IDS ? high - LINE_IDS : high);
     end
     if (offer_seen && !prepared) begin
-      first_slot <= 5'(int'(first_line) / BANKS);
-      middle_slot <= 5'(int'(middle_line) / BANKS);
-      last_slot <= 5'(int'(last_line) / BANKS);
-      first_bank <= BANK_BITS'(int'(first_line) % BANKS);
-      middle_bank <= BANK_BITS'(int'(middle_line) % BANKS);
-      last_bank <= BANK_BITS'(int'(last_line) % BANKS);
+      first_slot <= 5'(int'(first_line) >> BANK_SHIFT);
+      middle_slot <= 5'(int'(middle_line) >> BANK_SHIFT);
+      last_slot <= 5'(int'(last_line) >> BANK_SHIFT);
+      first_bank <= BANK_BITS'(int'(first_line) & (BANKS - 1));
+      middle_bank <= BANK_BITS'(int'(middle_line) & (BANKS - 1));
+      last_bank <= BANK_BITS'(int'(last_line) & (BANKS - 1));
     end
   end
 
@@ -239,11 +245,11 @@ module dbf_stream_loader #(
     always_comb begin
       copy_top = r >= 1 && (r <= int'(top) || same_line);
       copy_bottom = !same_line && r < ROWS - 1 && r >= int'(bottom);
-      slot = int'(middle_slot) + (int'(middle_bank) + r) / BANKS;
+      slot = int'(middle_slot) + ((int'(middle_bank) + r) >> BANK_SHIFT);
       if (slot >= SLOTS) begin
         slot = slot - SLOTS;
       end
-      bank = (int'(middle_bank) + r) % BANKS;
+      bank = (int'(middle_bank) + r) & (BANKS - 1);
       if (r == 0) begin
         slot = int'(first_slot);
         bank = int'(first_bank);
@@ -320,18 +326,19 @@ module dbf_stream_loader #(
   localparam int START_POSITION = (START - PHASE) / STEP;
 
   function automatic logic crosses(int at);
-    return PHASE + at % WORD_POSITIONS * STEP + COLUMN > WORD;
+    return PHASE + (at & (WORD_POSITIONS - 1)) * STEP + COLUMN > WORD;
   endfunction
 
   function automatic logic ends_word(int at);
-    return at % WORD_POSITIONS + ADVANCE >= WORD_POSITIONS;
+    return (at & (WORD_POSITIONS - 1)) + ADVANCE >= WORD_POSITIONS;
   endfunction
 
   // Flags of the column at the position are registered with it.
   always_comb begin
     int step;
     step = last_column ? JUMP : ADVANCE;
-    next_position = POSITION_BITS'((int'(position) + step) % POSITIONS);
+    next_position = int'(position) + step >= POSITIONS ? POSITION_BITS'(int'(position) + step - POSITIONS)
+                                                       : POSITION_BITS'(int'(position) + step);
   end
 
   // The select copies of the rows load the next position on each column, and follow the position
@@ -349,10 +356,10 @@ module dbf_stream_loader #(
 
   always_comb begin
     for (int a = 0; a < COARSE; a++) begin
-      next_coarse[a] = int'(select_position) / FINE == a;
+      next_coarse[a] = int'(select_position) >> FINE_SHIFT == a;
     end
     for (int b = 0; b < FINE; b++) begin
-      next_fine[b] = int'(select_position) % FINE == b;
+      next_fine[b] = (int'(select_position) & (FINE - 1)) == b;
     end
   end
 
@@ -501,7 +508,7 @@ module dbf_stream_loader #(
       if (switch_now && pending == 3'd0) begin
         land_slot <= offer_slot;
       end else if (land) begin
-        land_slot <= SLOT_BITS'((int'(land_slot) + 1) % DEPTH);
+        land_slot <= int'(land_slot) == DEPTH - 1 ? '0 : land_slot + 1'b1;
       end
     end
 
