@@ -94,17 +94,18 @@ test-scan-shift:
 
 # SIGN-OFF
 # Builds the layout and the views from the committed files with the proofs running beside the
-# flow, then runs the whole sign-off with the project's own checks beside it. Every step runs, and
-# the target fails if any of them failed. The flow runs as a make of its own with one job, so that
-# its stages keep their order and thread counts.
+# flow, then runs the whole sign-off and the project's own checks one at a time after it. Every
+# step runs, and the target fails if any of them failed. The flow runs as a make of its own with
+# one job, so that its stages keep their order and thread counts.
 SIGNOFF_LOG := $(BUILD)/signoff_steps.txt
-# The routing check is the longest and sets the run's time: 71 min at -j 8 (R23, with other
-# work beside it) against 85 and 88 min at -j 14 with the machine to itself (R24, R26).
-SIGNOFF_CORES := 8
+# At -j 8, with the own checks beside it, the sign-off took the machine to 46.8 GiB and 7.1 GiB of
+# swap (R35), most of it in the rtl check's read of the loaders' 32-bit dividers, which the RTL no
+# longer has. The sign-off now runs six checks at a time and the own checks after it.
+SIGNOFF_CORES := 6
 
 signoff:
 	@mkdir -p $(BUILD) && date -u +"start %FT%TZ" > $(SIGNOFF_LOG)
-	-$(MAKE) --no-print-directory -j 3 signoff-formal signoff-run signoff-own
+	-$(MAKE) --no-print-directory -j 2 signoff-formal signoff-own
 	@date -u +"end %FT%TZ" >> $(SIGNOFF_LOG)
 	@cat $(SIGNOFF_LOG)
 	@! grep -q " [1-9][0-9]*$$" $(SIGNOFF_LOG)
@@ -122,13 +123,10 @@ signoff-run: signoff-views
 	-signoff run signoff/dbf.toml --record -j $(SIGNOFF_CORES); echo "signoff $$?" >> $(SIGNOFF_LOG)
 	@date -u +"signoff done %FT%TZ" >> $(SIGNOFF_LOG)
 
-# The own checks run one at a time beside the sign-off, whose RTL synthesis holds about 20 GB.
 # The scan shift reads the final netlist, which has no physical-only cells: a netlist written
 # from the filled database holds fillers, decaps and taps, which have no model, and the chain
 # trace stops on them.
-# Each holds under 4 GB: scan shift 3.2 GB (8 min), four-state 3.1 GB, views read-back 2.0 GB
-# (7 min), floorplan 1.3 GB and Vt mix 0.7 GB.
-signoff-own: signoff-views
+signoff-own: signoff-run
 	-scripts/scan_shift/run.sh --netlist $(RESULTS)/6_final.v; echo "scan_shift $$?" >> $(SIGNOFF_LOG)
 	-scripts/fourstate/run.sh --netlist $(RESULTS)/6_final.v; echo "fourstate $$?" >> $(SIGNOFF_LOG)
 	-$(PYTHON) scripts/vt_mix.py $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds; \
