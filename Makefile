@@ -190,11 +190,13 @@ views: $(RESULTS)/6_final.gds
 	$(call view_session,slow,func)
 	$(call view_session,fast,func)
 	$(call view_session,slow,shift)
+	$(call view_session,fast,shift)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/dbf.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/dbf.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/dbf.spef
 	cd $(VIEWS) && ls -l dbf.gds dbf.lef dbf.v dbf.spef dbf_slow_min.lib dbf_slow_max.lib dbf_fast_min.lib dbf_fast_max.lib \
-	    dbf_shift_slow_min.lib dbf_shift_slow_max.lib dbf_func_slow.sdc dbf_func_fast.sdc dbf_shift_slow.sdc
+	    dbf_shift_slow_min.lib dbf_shift_slow_max.lib dbf_shift_fast_min.lib dbf_shift_fast_max.lib \
+	    dbf_func_slow.sdc dbf_func_fast.sdc dbf_shift_slow.sdc dbf_shift_fast.sdc
 
 # The abstract and the func models are read in OpenROAD under a two-copy wrapper, the GDS in
 # KLayout against the abstract, and each model in OpenSTA against the block's own timing, on

@@ -56,7 +56,10 @@ corner and mode:
      - min and max timing models in ``func`` at FF (0.77 V, 0 C)
    * - ``dbf_shift_slow_min.lib``, ``dbf_shift_slow_max.lib``
      - min and max timing models in ``shift`` at SS
-   * - ``dbf_func_slow.sdc``, ``dbf_func_fast.sdc``, ``dbf_shift_slow.sdc``
+   * - ``dbf_shift_fast_min.lib``, ``dbf_shift_fast_max.lib``
+     - min and max timing models in ``shift`` at FF
+   * - ``dbf_func_slow.sdc``, ``dbf_func_fast.sdc``, ``dbf_shift_slow.sdc``,
+       ``dbf_shift_fast.sdc``
      - the SDC of each session as the tool wrote it
 
 The written SDCs give the port delays against an internal register's clock pin
@@ -295,7 +298,10 @@ its file (``dbf_slow_min`` in ``dbf_slow_min.lib``):
      - setup and hold at the fast corner
    * - ``dbf_shift_slow_min.lib``, ``dbf_shift_slow_max.lib``
      - ``shift``, SS
-     - scan shift
+     - setup in scan shift
+   * - ``dbf_shift_fast_min.lib``, ``dbf_shift_fast_max.lib``
+     - ``shift``, FF
+     - hold in scan shift, on the scan ports
 
 The models give the block as signed off, with its derates (5% on cells and
 wires, 10% on the macros). Each view session writes the nominal model of

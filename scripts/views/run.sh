@@ -9,7 +9,7 @@ PLATFORM=$ROOT/build/platform/asap7
 PYTHON=${PYTHON_EXE:-python3}
 THREADS=${VIEWS_CHECK_THREADS:-2}
 LAYER_MAP=$PLATFORM/KLayout/asap7.lyt
-SESSIONS="func:slow func:fast shift:slow"
+SESSIONS="func:slow func:fast shift:slow shift:fast"
 
 self_test=0
 while [ $# -gt 0 ]; do
@@ -193,7 +193,8 @@ fi
 # VIEWS
 missing=""
 for name in dbf.gds dbf.lef dbf.v dbf.spef dbf_slow_min.lib dbf_slow_max.lib dbf_fast_min.lib dbf_fast_max.lib \
-        dbf_shift_slow_min.lib dbf_shift_slow_max.lib dbf_func_slow.sdc dbf_func_fast.sdc dbf_shift_slow.sdc; do
+        dbf_shift_slow_min.lib dbf_shift_slow_max.lib dbf_shift_fast_min.lib dbf_shift_fast_max.lib \
+        dbf_func_slow.sdc dbf_func_fast.sdc dbf_shift_slow.sdc dbf_shift_fast.sdc; do
     [ -s "$VIEWS/$name" ] || missing="$missing $name"
 done
 if [ -n "$missing" ]; then
