@@ -161,9 +161,9 @@ Closed:
   37.6 GB peak and no swap, with the same markers after every step and the
   same wire and vias as at 8 threads (R31), and the ECO's routing took
   21.5 min with 37.9 GB, again with the same markers, wire and vias (R32,
-  [runs/r31_route_threads.rst](runs/r31_route_threads.rst)). None of these
-  databases was taken further; the signed-off layout was routed with clips of
-  7.
+  [runs/r31_route_threads.rst](runs/r31_route_threads.rst)). The signed-off
+  layout of R35 was routed this way, on clips of 14 at 14 threads, with the
+  ECO's routing on the same settings.
 - Clock trunk: double spacing on M5 and M6 at the layers' own width, as the
   plan's Clock section asks. Double width, which the plan first asked, is in
   neither layer's width table (R12, R13); the specification's clocking
