@@ -344,7 +344,10 @@ same for ``-early``), or the block is derated twice.
 The models agree with the block as signed off to 0.0 ps at every port in every
 session, and so does their insertion delay (R35 read-back). The read-back
 fails a model that is more than 5 ps optimistic or 10 ps pessimistic at any
-port. We therefore ask no margin of the chip for the copies. The figures at
+port. The ``shift`` model at FF came after release 1.0. Written from R37's
+layout, a rebuild of release 1.0 with the same router markers and ECO, it
+agreed with the block to 0.0 ps at every port too (R37 read-back of that
+session alone). We therefore ask no margin of the chip for the copies. The figures at
 the ports, counted from the clock edge at ``clk`` with 10 fF on each output,
 are those of the block (R35 read-back, worst port of each group, in ``func``
 except ``scan_out``, which has arcs in ``shift`` only):

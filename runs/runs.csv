@@ -35,3 +35,5 @@ r33,849e9fb,make signoff from a clean checkout,6.5,,-0.1,0,0,26609,"one make sig
 r34,2d1f3c8 (routed database of r33),ECO with the clock leaves split before the repairs,6.5,,7.0,,0,,"make eco on r33's routed database: the same 3 leaves split, then 13 slew buffers, 1 cell to LVT, 329 hold buffers (r33: 277); the same three DRT-1231 stops, then 1107, 394, 0 markers; 61.5 min, 36.5 GiB; ECO extraction after: hold +7.0 ps at FF (r33: -0.1); signoff --only slack,electrical,clocks on its GDS: all three pass, hold +7.0 ps FF, +8.5 SS, +14.3 TT, setup +6.5 ps SS, slew 316.7/320 ps; not signed off"
 r35,2e1cfcb,make signoff from a clean checkout (release 1.0),6.5,,7.0,0,0,26613,"one make signoff invocation on a fresh clone with an empty build folder: 3 h 59 min 44 s (flow and views 3 h 3.5 min, proofs 27 of 27 beside it in 13.1 min, sign-off 56.3 min at -j 8 with the own checks beside it); router markers as r31 and r33, peak 36.6 GiB; ECO as r34: 3 clock leaves split first, 13 slew buffers, 1 cell to LVT, 329 hold buffers, three routing attempts stopped by DRT-1231 (27.4 min); SIGNOFF PASS, 28 checks passed, hold +7.0 ps FF, +14.3 TT, +8.5 SS, slew 316.7/320 ps, clock-pin slew 44.7 ps, drop 1.53/1.17%, 63.04 mW; own checks all pass: scan shift 8 of 8, four-state, Vt mix (94.5% RVT), views 6 of 6, floorplan and its bad input"
 r36,2e1cfcb (GDS of r35),release bars on the release GDS,6.5,,7.0,0,0,26613,"make release (signoff run --release -j 8) in r35's clone with signoff/pending emptied as in the release commit: SIGNOFF PASS, 29 checks passed, record 20 of 20 figures against r35's runs/signoff.csv; 56 min 31 s with the machine to itself, routing check 55.1 min"
+r38,d909e77 (units alone),unit synthesis and bench of the area levers,,,,,,,"two-word rings: four loaders 59,597 to 47,120 cells at unit synthesis; bench with two words on the quarter memories: pass 126 cycles, fails the bench's 113; phased luma and chroma loaders with waiting line writes: bench 12 of 12 at 113, saves about 750 cells; quarter merge and shared select copies ruled out by count"
+r37,d909e77 to the GDS; f646e35 for the sign-off,make signoff's flow from a clean checkout on another machine of the kind; the sign-off phase at -j 6 on its GDS,6.5,,7.0,0,0,26613,"flow 4 h 26.8 min to the GDS with other work beside it (global route 65.7 min, 36.1 of it in post_global_route.tcl; routing 78.8 min, 37.5 GiB; ECO 78.7 min, three DRT-1231 stops on the same SE pins, 39.1 min); router markers and ECO as r35; rtl check on release 1.0's RTL 27.6 GiB, on f646e35's 1.0 GiB; sign-off at -j 6 with swap off: 58 min 16 s, machine peak 28.3 GiB, no swap; SIGNOFF FAIL, 27 passed, rtl failed on 44 land_slot registers (unused encoding 3 differs from release 1.0's netlist); figures equal to r35; own checks not run after it"

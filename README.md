@@ -34,6 +34,15 @@ is +7.0 ps. R33's call of the scan shift could not trace the filled
 database; `make signoff` now gives it the final netlist, and all eight chains
 pass.
 
+Main has moved on from release 1.0 toward release 1.1, and its later
+commits are not signed off as a whole. The stream loaders' run-time wraps are
+written without `/` and `%` (the same registers and function), which takes the
+sign-off's read of the RTL from about 25 GB to 0.9 GB; `make signoff` runs the
+sign-off at `-j 6` with the own checks after it, so that it needs no swap
+(R37, [runs/r37_signoff_memory.rst](runs/r37_signoff_memory.rst)); the views
+add a `shift` model at FF; and the area levers of release 1.1 were measured
+(R38, [runs/r38_area_levers.rst](runs/r38_area_levers.rst)).
+
 Every figure below is R35's. R35 built and judged commit 2e1cfcb end to end:
 the RTL frozen at 3edda0f with the loaders' change, routing and the ECO's
 routing at 14 threads on clips of 14 global-route cells, the ECO with the
@@ -202,6 +211,28 @@ Closed:
 Open ([signoff/pending](signoff/pending) is empty, and none of these fails a
 check):
 
+- The sign-off phase within memory (R37,
+  [runs/r37_signoff_memory.rst](runs/r37_signoff_memory.rst)) is shown for
+  memory but not for its verdict. On R37's final database, a rebuild of
+  release 1.0, with the current RTL, the sign-off at `-j 6` peaked at
+  28.3 GiB with no swap and passed 27 checks, but failed `rtl` on 44
+  registers: the loaders' `land_slot` wrap now gives 0 where release 1.0's
+  gave 1 on the unused encoding 3, which the check compares. A netlist
+  synthesized from the current RTL is not affected. The own checks were not
+  run after that sign-off, and `make signoff` of the current commit has not
+  run end to end.
+- Release 1.1's area recovery (goal: at most 110,000 cells after synthesis,
+  against release 1.0's 127,328) has no lever yet that passes the bench and
+  saves 2,000 cells (R38, [runs/r38_area_levers.rst](runs/r38_area_levers.rst)).
+  Two words a row on the quarter memories save 6,207 cells at unit synthesis
+  but make the pass 126 cycles, within the plan's 128-cycle rule but over the
+  113 cycles that the bench holds as the specified pass period. The phased
+  luma and chroma loaders keep 113 but save about 750 cells. The
+  specification, its review and the RTL are unchanged for release 1.1 so far.
+- The global route takes 65.7 min on a machine of this kind, 36.1 min of it in
+  `flow/post_global_route.tcl`, whose slew and SRAM-input hold repairs have not
+  been split by time (R37).
+
 - The cause of the router's stops on pins without an access point (DRT-1231,
   R19) on nets that the ECO did not touch was not found. R27 narrowed it down:
   pin access in the same session had found an access point for every pin, the
@@ -211,7 +242,8 @@ check):
   `make eco` works round them by clearing those nets and routing again, which
   costs a partial sweep each. In R33 and R35 the ECO's routing stopped three
   times, each time on the SE pin of a scan flop on a scan-enable net
-  (the same three pins in the same order), which cost 26.8 and 27.4 min.
+  (the same three pins in the same order), which cost 26.8 and 27.4 min, and
+  39.1 min in R37 on a slower machine of the same kind.
 - Thin margins: slew 316.7 ps against 320 ps at SS, setup +6.5 ps at SS and
   hold +7.0 ps at FF (R35). Hold at FF is the class that R33 missed by
   0.105 ps.
@@ -264,6 +296,10 @@ To rebuild the release from this commit:
    on 15 cores and 48 GB, with detailed routing at 14 threads and up to
    38 GiB resident). The run repeats exactly at the pinned thread counts:
    R33 and R35 gave the same router markers, and R34 and R35 the same ECO.
+   This commit's sign-off phase needs swap: R35 ran the sign-off at `-j 8`
+   with the own checks beside it and reached 46.8 GiB used and 7.1 GiB of
+   swap, mostly in the rtl check's read of the loaders' 32-bit dividers
+   (about 25 GB), so a machine of 48 GB needs at least 8 GB of swap for it.
 2. Run `make release` on the GDS that it made (about an hour at `-j 8`).
 3. Take the hand-off from `build/views`: the GDS with the SRAM macros as
    empty cells that the chip must merge, the final netlist, its SPEF, the
@@ -285,7 +321,7 @@ pytest. The test command is `make ci`, which `.ci/run` calls.
 | `make place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow to each stage; each stage runs again only when the content of its inputs changes. `route` runs the router in one session, step by step, on clips of 14 global-route cells, and `eco` repairs timing, slew and clock leaves on the routed database before `finish` makes the GDS |
 | `make views` | hand-off views in `build/views`: GDS, netlist, SPEF, LEF, a min and a max Liberty model per corner and mode and the written SDC per mode |
 | `make views-check`, `make test-views-check` | read the views back as a chip team would, and the same on broken copies |
-| `make signoff` | everything from a clean checkout to GDS and views with every SBY proof beside the flow, then `signoff run` (all checks, both modes, every corner, with `--record`) with the project's own checks on the final database beside it; `build/signoff_steps.txt` has each step's status and `build/flow/stage_times.txt` each flow call's time and peak memory |
+| `make signoff` | everything from a clean checkout to GDS and views with every SBY proof beside the flow, then `signoff run` at `-j 6` (all checks, both modes, every corner, with `--record`), then the project's own checks on the final database one at a time; `build/signoff_steps.txt` has each step's status and `build/flow/stage_times.txt` each flow call's time and peak memory. It needs 15 cores and 48 GB without swap: its sign-off at `-j 6` peaked at 28.3 GiB used and no swap on R37's final database, and each own check holds under 4 GB. It takes 4 h (R35, with the machine to itself) to about 5 h 40 min (R37: 4 h 27 min to the GDS with other work beside it, then 58 min of sign-off) |
 | `make release` | `signoff run --release` on the GDS that `make signoff` made, judged against the `runs/signoff.csv` that it wrote |
 | `make grt-screens` | the clock-leaf screen at TT and the drop estimate on the global route, by hand |
 | `make formal` | every SBY proof, four at a time |
