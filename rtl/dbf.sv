@@ -33,7 +33,9 @@ module dbf #(
 
   // RESET
   // One pipeline stage follows the synchroniser. It is copied per unit to keep
-  // the fanout local, and every copy has the same latency.
+  // the fanout local, and every copy has the same latency. The port flops of
+  // in_ready and out_valid also clear from the synchroniser itself, so no beat
+  // crosses a port in the cycle in which its unit enters reset.
   logic synchronised_reset;
   logic unpacker_reset;
   logic line_store_reset;
@@ -72,6 +74,7 @@ module dbf #(
   ) u_unpacker (
     .clk               (clk),
     .reset             (unpacker_reset),
+    .port_reset        (synchronised_reset),
     .scan_en           (scan_en),
     .in_data           (in_data),
     .in_type           (in_type),
@@ -293,6 +296,7 @@ module dbf #(
   dbf_requantizer u_requantizer (
     .clk                (clk),
     .reset              (requantizer_reset),
+    .port_reset         (synchronised_reset),
     .scan_en            (scan_en),
     .blend_valid        (blend_valid),
     .blend_statistics   (blend_statistics),

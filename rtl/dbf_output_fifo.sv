@@ -2,6 +2,7 @@
 module dbf_output_fifo (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_reset,     // one cycle ahead of reset
   input  logic        scan_en,
 
   input  logic        push,
@@ -130,14 +131,20 @@ module dbf_output_fifo (
   assign output_update = output_load & (skid_valid | fifo_valid);
   assign output_next   = skid_valid ? skid_beat : next_beat;
 
-  // The port flags are reset with the valid bit, so no output flag is unknown after reset.
+  always_ff @(posedge clk) begin
+    if (reset || port_reset) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= ~output_load | skid_valid | fifo_valid;
+    end
+  end
+
+  // The port flags are reset with the FIFO, so no output flag is unknown after reset.
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_valid    <= 1'b0;
       skid_valid   <= 1'b0;
       output_flags <= 4'd0;
     end else begin
-      out_valid  <= ~output_load | skid_valid | fifo_valid;
       skid_valid <= ~output_load & (skid_valid | take);
       if (output_update) begin
         output_flags <= output_next[43:40];

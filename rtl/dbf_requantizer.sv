@@ -2,6 +2,7 @@
 module dbf_requantizer (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_reset,     // one cycle ahead of reset
   input  logic        scan_en,
 
   input  logic        blend_valid,
@@ -205,6 +206,7 @@ module dbf_requantizer (
   dbf_output_fifo u_output_fifo (
     .clk              (clk),
     .reset            (reset),
+    .port_reset       (port_reset),
     .scan_en          (scan_en),
     .push             (quotient_valid),
     .push_beat        (push_beat),

@@ -508,7 +508,8 @@ module dbf_stream_loader #(
       if (switch_now && pending == 3'd0) begin
         land_slot <= offer_slot;
       end else if (land) begin
-        land_slot <= int'(land_slot) == DEPTH - 1 ? '0 : land_slot + 1'b1;
+        land_slot <= int'(land_slot) + 1 >= DEPTH ? SLOT_BITS'(int'(land_slot) + 1 - DEPTH)
+                                                  : SLOT_BITS'(int'(land_slot) + 1);
       end
     end
 

@@ -4,6 +4,7 @@ module dbf_unpacker #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_reset,     // one cycle ahead of reset
   input  logic        scan_en,
 
   input  logic [39:0] in_data,
@@ -50,12 +51,18 @@ module dbf_unpacker #(
   assign skid_valid_next = ~head_load & (skid_valid | accept);
 
   always_ff @(posedge clk) begin
+    if (reset || port_reset) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= ~skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
-      in_ready   <= 1'b0;
       skid_valid <= 1'b0;
       head_valid <= 1'b0;
     end else begin
-      in_ready   <= ~skid_valid_next;
       skid_valid <= skid_valid_next;
       head_valid <= ~head_load | skid_valid | accept;
     end

@@ -4,11 +4,11 @@ module dbf_tb;
 
   // SETTINGS
   // Reset enters and leaves the control registers three edges after rst_n changes, so in_ready and
-  // out_valid are judged low from the fifth edge after rst_n falls, and in_ready must be seen high at
+  // out_valid are judged low from the fourth edge after rst_n falls, and in_ready must be seen high at
   // the fifth edge after it rises at the latest.
   localparam int DEPTH = 1 << 17;            // beats per vector file, h540 needs 69120
   localparam int RESET_CYCLES = 8;           // minimum reset
-  localparam int RESET_SETTLE = 4;           // edges after rst_n falls in which beats may still move
+  localparam int RESET_SETTLE = 3;           // edges after rst_n falls in which beats may still move
   localparam int READY_LIMIT = 5;
   localparam int PRELUDE_CYCLES = 24;
   localparam int STALL_CYCLES = 6000;

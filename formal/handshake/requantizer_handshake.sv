@@ -1,6 +1,7 @@
 // Output-side stream properties of the requantizer and its FIFO under the credit rule.
 module requantizer_handshake (
   input  logic        reset,
+  input  logic        port_reset,
   input  logic        blend_valid,
   input  logic        blend_statistics,
   input  logic [27:0] blend_luma_value,
@@ -38,6 +39,7 @@ module requantizer_handshake (
   dbf_requantizer u_requantizer (
     .clk                (clk),
     .reset              (reset),
+    .port_reset         (port_reset),
     .scan_en            (1'b0),
     .blend_valid        (blend_valid),
     .blend_statistics   (blend_statistics),
@@ -65,11 +67,13 @@ module requantizer_handshake (
 
   // ENVIRONMENT
   // Inputs change only with a rising clock edge, and the first cycle is in reset.
-  logic [129:0] inputs;
-  logic [129:0] previous_inputs;
+  // The port reset leads the unit's reset by one edge, as at the top.
+  logic [130:0] inputs;
+  logic [130:0] previous_inputs;
   logic         first_cycle = 1'b1;
+  logic         port_reset_before;
 
-  assign inputs = {reset, blend_valid, blend_statistics, blend_luma_value, blend_luma_center, blend_chroma_valid,
+  assign inputs = {port_reset, reset, blend_valid, blend_statistics, blend_luma_value, blend_luma_center, blend_chroma_valid,
                    blend_chroma_value, blend_mask, blend_dither, blend_pair_first, blend_pair_last,
                    blend_line_first, blend_line_last, blend_height, blend_errors, out_ready};
 
@@ -78,7 +82,8 @@ module requantizer_handshake (
   end
 
   always_ff @(posedge clk) begin
-    first_cycle <= 1'b0;
+    first_cycle       <= 1'b0;
+    port_reset_before <= port_reset;
   end
 
   always_comb begin
@@ -86,7 +91,9 @@ module requantizer_handshake (
       assume (inputs == previous_inputs);
     end
     if (first_cycle) begin
-      assume (reset);
+      assume (reset && port_reset);
+    end else begin
+      assume (reset == port_reset_before);
     end
   end
 
@@ -119,7 +126,11 @@ module requantizer_handshake (
     reset_before <= reset;
   end
 
+  // No beat leaves at an edge at which the FIFO takes its reset.
   always_comb begin
+    if (!first_cycle && reset) begin
+      assert (!out_valid);
+    end
     if (!first_cycle && reset_before) begin
       assert (!out_valid);
       assert (!credit_return);
@@ -131,7 +142,7 @@ module requantizer_handshake (
   logic [44:0] held_beat;
 
   always_ff @(posedge clk) begin
-    held      <= ~reset & out_valid & ~out_ready;
+    held      <= ~reset & ~port_reset & out_valid & ~out_ready;
     held_beat <= {out_data, out_type, out_line_end, out_stripe_start, out_stripe_end};
   end
 
@@ -190,8 +201,9 @@ module requantizer_handshake (
     end
   end
 
+  // The port beat is dropped one edge ahead of the rest, so the count is checked outside reset.
   always_comb begin
-    if (!first_cycle) begin
+    if (!first_cycle && !reset) begin
       assert (staged_beats == {1'b0, out_valid} + {1'b0, u_requantizer.u_output_fifo.skid_valid});
     end
   end

@@ -1,6 +1,7 @@
 // Input-side stream properties of the unpacker.
 module unpacker_handshake (
   input  logic        reset,
+  input  logic        port_reset,
   input  logic [39:0] in_data,
   input  logic [1:0]  in_type,
   input  logic        in_line_end,
@@ -33,6 +34,7 @@ module unpacker_handshake (
   dbf_unpacker u_unpacker (
     .clk               (clk),
     .reset             (reset),
+    .port_reset        (port_reset),
     .scan_en           (1'b0),
     .in_data           (in_data),
     .in_type           (in_type),
@@ -55,18 +57,21 @@ module unpacker_handshake (
 
   // ENVIRONMENT
   // Inputs change only with a rising clock edge, and the first cycle is in reset.
-  logic [47:0] inputs;
-  logic [47:0] previous_inputs;
+  // The port reset leads the unit's reset by one edge, as at the top.
+  logic [48:0] inputs;
+  logic [48:0] previous_inputs;
   logic        first_cycle = 1'b1;
+  logic        port_reset_before;
 
-  assign inputs = {reset, in_data, in_type, in_line_end, in_stripe_start, in_stripe_end, in_valid, beat_ready};
+  assign inputs = {port_reset, reset, in_data, in_type, in_line_end, in_stripe_start, in_stripe_end, in_valid, beat_ready};
 
   always_ff @(posedge formal_step) begin
     previous_inputs <= inputs;
   end
 
   always_ff @(posedge clk) begin
-    first_cycle <= 1'b0;
+    first_cycle       <= 1'b0;
+    port_reset_before <= port_reset;
   end
 
   always_comb begin
@@ -74,7 +79,9 @@ module unpacker_handshake (
       assume (inputs == previous_inputs);
     end
     if (first_cycle) begin
-      assume (reset);
+      assume (reset && port_reset);
+    end else begin
+      assume (reset == port_reset_before);
     end
   end
 
@@ -108,13 +115,17 @@ module unpacker_handshake (
     held_beat     <= {beat_data, beat_line_end, beat_stripe_start, beat_stripe_end, beat_set, beat_errors};
   end
 
+  // No beat is accepted at an edge at which the unit takes its reset.
   always_comb begin
     if (!first_cycle) begin
+      if (reset) begin
+        assert (!in_ready);
+      end
       if (reset_history[0]) begin
         assert (!in_ready);
         assert (!beat_valid);
       end
-      if (reset_history == 2'b10) begin
+      if (reset_history == 2'b10 && !port_reset_before) begin
         assert (in_ready);
       end
     end
