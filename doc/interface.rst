@@ -63,8 +63,8 @@ Edges below are rising edges of ``clk``, counted from the first one after
 ``rst_n`` changes.
 
 * After ``rst_n`` falls, a beat can still move on either stream at edges 1 to
-  4. Such beats are lost, whatever their handshake.
-* From edge 4 after the fall until reset ends, ``in_ready`` and ``out_valid``
+  3. Such beats are lost, whatever their handshake.
+* From edge 3 after the fall until reset ends, ``in_ready`` and ``out_valid``
   are low.
 * ``in_ready`` is high from edge 4 after ``rst_n`` rises, so the first beat can
   move at edge 5. A beat offered in the first cycle after ``rst_n`` rises is

@@ -308,7 +308,10 @@ the pending and stripe parameter sets return to their reset values, the store
 is empty, no stripe is open, the output FIFO is empty and every beat in flight
 is lost.
 
-While the block is in reset ``in_ready`` and ``out_valid`` are low. ``in_ready``
+While the block is in reset ``in_ready`` and ``out_valid`` are low. Their two
+port flip-flops are cleared by the synchroniser's output as well as by the
+pipelined reset, so they fall one edge before the units enter reset and no
+beat crosses a port at the edge at which its unit takes the reset. ``in_ready``
 rises at the fourth clock edge after ``rst_n`` rises (the interface notes
 count the edges). Datapath registers
 (sample windows, SRAM contents, pipeline data) are not reset. Every valid bit
