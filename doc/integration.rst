@@ -410,7 +410,7 @@ The models still leave out:
   synchroniser, and the chip bounds the reset path itself.
 * Power, and slew and load limits, so chip power and electrical checks need
   the block's netlist and parasitics.
-* A TT model and a shift model at FF.
+* A TT model.
 
 Further points for a chip run:
 
@@ -582,8 +582,8 @@ Open points
 * The models' clock-to-output arcs equal the block's figures at 10 fF outside
   the pin only. At other loads they follow the driver's nominal slope scaled
   by the cell derate, which has not been compared with the block.
-* There is no TT model and no shift model at FF. In ``shift`` the chip holds
-  ``scan_en`` or budgets it.
+* There is no TT model. In ``shift`` the chip holds ``scan_en`` or budgets
+  it.
 * No chip-level run has read the views. The M9 joining at the block's edges,
   orientations other than ``R0`` and abutment of the two copies are not
   checked.

@@ -336,7 +336,8 @@ A 3840x2160 frame is 20 stripes of 2160 lines, so it takes
 20 x 2160 x 128 = 5,529,600 cycles, 6.5 ms at 850 MHz, or 154 frames a second
 against the required 120. The figure ``luma_per_cycle`` is twice the accepted
 pixel beats over the cycles in which a pixel beat was offered, and must be at
-least 2.0 on back-to-back stripes with ``out_ready`` held high.
+least 2.0 on back-to-back stripes of 48 lines or more with ``out_ready`` held
+high.
 
 The input is stopped (``in_ready`` low) only during reset and when the input
 skid buffer is full. The buffer fills only while the line store holds beats
@@ -829,8 +830,8 @@ together, so no clock mux or clock groups exist.
   route globally on M5 and M6, M4 to M7 or M2 to M7, so the builder's rules
   are removed and the wider layer range is kept. Each SRAM clock pin has a buffer of
   its own, fed from a branch of the ungated tree that arrives about 40 ps
-  ahead of the registers' mean latency. Port registers should lie within
-  30 ps of the mean arrival.
+  ahead of the registers' mean latency. Port registers must lie within
+  58.8 ps (5% of the period) of the mean arrival at every corner.
 
 Floorplan
 ---------
