@@ -663,8 +663,13 @@ Accesses per macro and line period:
 A loader takes the next pass as soon as its own rows are stored and fetches its
 first words while the current pass is still issued, so for every memory the
 reads needed before the first pair plus the 96 issue cycles fit within 128.
-The pass period is 113 cycles, set by the 17-column prefill of the quarter luma
-window.
+With every row of a pass stored and ``out_ready`` high, a pass inside a stripe
+takes 113 cycles at ``RADIUS`` 6, set by the 17-column prefill of the quarter
+luma window, up to 114 at 7 and up to 116 at 8 and 9. A stripe turn, from the
+first beat of a stripe's last line to the first beat of the next stripe's line
+0, takes 114 cycles at every ``RADIUS`` from 6 to 9, because the statistics
+entry is issued between the two passes. Every pass fits within the 128-cycle
+line period, so ``luma_per_cycle`` stays 2.0 (run R40).
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
