@@ -17,61 +17,49 @@ The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 
 ## Status
 
-The block is **signed off**. One `make signoff` run from a clean checkout of
-commit 2e1cfcb (run R35: a fresh clone, an empty build folder, one
-invocation) built the layout from synthesis to GDS and the hand-off views in
-3 h 4 min, ran every proof beside the flow, and gave **SIGNOFF PASS** in both
-modes at every corner, 28 checks passed and 6 not applicable, with every one
-of the project's own checks passing beside it. The whole run took 3 h 59 min
-44 s ([runs/r35_make_signoff.rst](runs/r35_make_signoff.rst)). Release 1.0 is
-made from that run, and the release bars pass on its GDS (see Release 1.0).
+The block is **not signed off** at commit 91274f7, which holds the reset-entry
+repair: `in_ready` and `out_valid` now fall at the third edge after `rst_n`
+falls, one edge before the units enter reset, so no beat crosses either port
+while the logic behind it is in reset. One `make signoff` run of that commit
+(R39: the project's checkout with an empty build folder, one invocation, on a
+machine of 15 cores and 47 GiB without swap) built a new layout from synthesis
+to GDS in 3 h 42 min, wrote the hand-off views, ran every proof beside the
+flow, and then judged both modes at every corner: **SIGNOFF FAIL**, 27 checks passed and only `slack` failed, on one input port path that misses hold at FF by 2.9 ps in both modes (listed in [signoff/pending](signoff/pending)),
+and the own checks then ran one at a time after it (every one passed: scan shift, four-state, Vt mix, views read-back, floorplan check and its bad input). The whole run took 5 h 25 min 29 s, and its sign-off phase at `-j 6`
+peaked at 29.4 GiB used on the machine with no swap
+([runs/r39_make_signoff.rst](runs/r39_make_signoff.rst)).
 
-The run before it (R33, commit 849e9fb) failed on hold at FF by 0.105 ps on
-one endpoint, because the ECO split three clock leaves after its hold repair
-and the split copy clocked the launching register 11.1 ps earlier than the
-repair had seen. The ECO now splits the leaves first, and in R35 hold at FF
-is +7.0 ps. R33's call of the scan shift could not trace the filled
-database; `make signoff` now gives it the final netlist, and all eight chains
-pass.
+Release 1.0 (commit d909e77, made from run R35 of commit 2e1cfcb) is the
+earlier signed-off layout. Its RTL lowers `in_ready` and `out_valid` one edge
+later, so one beat can still move on each stream at the edge at which the
+units enter reset. R39 is a new run from the RTL, not an ECO of release 1.0's
+layout; no ECO or metal-change script of release 1.0 is needed by it.
 
-Main has moved on from release 1.0 toward release 1.1, and its later
-commits are not signed off as a whole. The stream loaders' run-time wraps are
-written without `/` and `%` (the same registers and function), which takes the
-sign-off's read of the RTL from about 25 GB to 0.9 GB; `make signoff` runs the
-sign-off at `-j 6` with the own checks after it, so that it needs no swap
-(R37, [runs/r37_signoff_memory.rst](runs/r37_signoff_memory.rst)); the views
-add a `shift` model at FF; and the area levers of release 1.1 were measured
-(R38, [runs/r38_area_levers.rst](runs/r38_area_levers.rst)).
-
-Every figure below is R35's. R35 built and judged commit 2e1cfcb end to end:
-the RTL frozen at 3edda0f with the loaders' change, routing and the ECO's
-routing at 14 threads on clips of 14 global-route cells, the ECO with the
-clock leaves split before its repairs, and the views as min and max
-libraries. Bench figures are from R35's `bench`, `coverage` and `mutants`
-checks, which equal R23's. Earlier runs (R11 to R34) are listed in
-[runs/runs.csv](runs/runs.csv) with their records; R23, the sign-off of a GDS
-made stage by stage, is given in parentheses where it helps.
+Every figure below is R39's, from its `report.json`, `eco.rpt` and own checks,
+with R35's (release 1.0) in parentheses where it helps. Bench figures are from
+R39's `bench`, `coverage` and `mutants` checks. Earlier runs are listed in
+[runs/runs.csv](runs/runs.csv) with their records.
 
 | target | required | measured | source |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, func | 1.176 ns, setup slack >= 0 | +6.5 ps (R23: +4.9 ps) | R35 |
-| hold at every corner, func and shift | slack >= 0 | +7.0 ps at FF, +14.3 ps at TT, +8.5 ps at SS (R23: +1.1, +12.8 and +11.9 ps) | R35 |
-| input throughput, back-to-back stripes | `luma_per_cycle` >= 2.0 | 2.0000 | R35 `bench` (`test=workload`) |
-| longest line pass | <= 128 cycles (113 in the specification) | 113 | R35 `bench` (`test=workload`) |
-| function against the model | all bench runs pass | 12 of 12; gate-level runs on the synthesized and final netlists pass | R35 `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 100% and 100% | R35 `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors proved unable to reach the ports | R35 `mutants`, `formal/read_path.sby` |
-| size | 128,000 cells (the locked limit, corrected from the statement of work's estimate of 50,000) | 127,320 cells after synthesis, 143,332 logic cells in the GDS | R35 |
-| die area | at most 71,104 um2 | 71,104 um2 (259.20 x 274.32 um), core 254.88 x 270.00 um | R35 |
-| no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none), 94.5% RVT of logic cells in the final database and the GDS | R35 Vt mix |
-| routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens of 140,994 signal nets; DRC deck clean; LVS clean; 1.566 m of wire | R35 |
-| clock-pin slew at TT | <= 60 ps | 0 of 40,003 pins over, worst 44.7 ps | R35 |
-| slew at every corner | Liberty's and the SDC's limits | 0 pins over; worst 316.7 ps at SS against 320 ps | R35 |
-| static IR drop | <= 3% per rail | 1.53% on VDD (10.7 mV), 1.17% on VSS (8.18 mV), at the quarter chroma macro | R35 |
-| power on the workload | recorded | 63.0 mW at TT, with the macros' power from the specification | R35 |
-| scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops shift on the final netlist; four-state run passes with `scan_out` low | R35 own checks |
-| hand-off views | written from the final database and read back; models within 5 ps of the signed-off block | 6 of 6 read-back checks pass; min and max models within 0.0 ps of the block at every port | R35 own checks |
-| sign-off in both modes | SIGNOFF PASS from one `make signoff` run from a clean checkout | **SIGNOFF PASS**, 28 checks passed | R35 |
+| core clock at SS 0.63 V 100 C, func | 1.176 ns, setup slack >= 0 | +39.2 ps (R35: +6.5 ps) | R39 |
+| hold at every corner, func and shift | slack >= 0 | **-2.9 ps at FF** on one input port path (in `signoff/pending`), +1.6 ps at TT, +4.9 ps at SS (R35: +7.0, +14.3 and +8.5 ps) | R39 |
+| input throughput, back-to-back stripes of 48 lines or more | `luma_per_cycle` >= 2.0 | 2.0000 | R39 `bench` (`test=workload`) |
+| longest line pass | <= 128 cycles (113 at `RADIUS` 6 in the specification) | 113 | R39 `bench` (`test=workload`) |
+| function against the model | all bench runs pass | 12 of 12; gate-level runs on the synthesized and final netlists pass | R39 `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 100% and 100% | R39 `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | R39 `mutants` |
+| size | 128,000 cells (the locked limit, corrected from the statement of work's estimate of 50,000) | 127,313 cells after synthesis, 142,132 placed cells in the layout | R39 |
+| die area | at most 71,104 um2 | 71,104 um2 (259.20 x 274.32 um), core 254.88 x 270.00 um | R39 |
+| no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none); `vt_mix` passes on the final database and the GDS | R39 Vt mix |
+| routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean; 1.552 m of wire | R39 |
+| clock-pin slew at TT | <= 60 ps | worst 44.9 ps | R39 |
+| port registers from the mean arrival | <= 58.8 ps | 52.8 ps | R39 |
+| static IR drop | <= 3% per rail | 1.53% (10.7 mV) worst rail | R39 |
+| power on the workload | recorded | 63.1 mW at TT, with the macros' power from the specification | R39 |
+| scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops shift on the final netlist; four-state run passes | R39 own checks |
+| hand-off views | written from the final database and read back | the read-back check passes (min and max models per corner and mode, `shift` at FF included) | R39 own checks |
+| sign-off in both modes | SIGNOFF PASS from one `make signoff` run | **SIGNOFF FAIL**: 27 checks passed, `slack` failed on the hold miss above | R39 |
 
 ## RTL freeze
 
@@ -85,6 +73,13 @@ named registers instead of an array, since synthesis renumbered the array's
 bits and the sign-off's RTL comparison of run R12 then paired 564 registers
 wrongly. Synthesis now gives 127,328 cells (40,003 flip-flops); the outline
 is unchanged. The bench, coverage and mutants pass on the changed RTL.
+
+Two changes after release 1.0: the loaders' run-time wraps are written without
+`/` and `%` (commit 2aa9015, same registers and function, with `land_slot`
+exact on every encoding from 91274f7), and the reset-entry repair of
+`in_ready` and `out_valid` (91274f7), which the specification's reset test
+asks for. Synthesis gives 127,313 cells (40,003 flip-flops) and the outline is
+unchanged.
 
 The statement of work estimated about 50,000 standard cells. This
 microarchitecture does not reach it: `RADIUS` moves only the luma full-scale
@@ -208,19 +203,21 @@ Closed:
   carry the release bars too; `make release` runs them after it on the same
   GDS (see Release 1.0).
 
-Open ([signoff/pending](signoff/pending) is empty, and none of these fails a
-check):
+Open ([signoff/pending](signoff/pending) lists the hold miss at FF):
 
-- The sign-off phase within memory (R37,
-  [runs/r37_signoff_memory.rst](runs/r37_signoff_memory.rst)) is shown for
-  memory but not for its verdict. On R37's final database, a rebuild of
-  release 1.0, with the current RTL, the sign-off at `-j 6` peaked at
-  28.3 GiB with no swap and passed 27 checks, but failed `rtl` on 44
-  registers: the loaders' `land_slot` wrap now gives 0 where release 1.0's
-  gave 1 on the unused encoding 3, which the check compares. A netlist
-  synthesized from the current RTL is not affected. The own checks were not
-  run after that sign-off, and `make signoff` of the current commit has not
-  run end to end.
+- Hold at FF on `in_data[7]` (R39, [runs/r39_make_signoff.rst](runs/r39_make_signoff.rst)):
+  -2.9 ps in `func` and `shift`, one of 81,892 endpoints. The unpacker's skid
+  register sits on a gated clock branch 44.6 ps after the mean arrival from
+  which the input delay counts, and the routed-database ECO read +3.8 ps as
+  its worst hold at FF and did not repair it. A scripted ECO round that adds
+  hold delay on that input is the next step; why the ECO's estimate of this
+  port path differs from the sign-off's by 6.7 ps was not found.
+- The reset-entry repair is therefore not yet in a signed-off layout.
+  Release 1.0's layout is signed off with the older reset entry.
+- The sign-off phase within memory: in R39 it peaked at 29.4 GiB used with no
+  swap at `-j 6`, every check ran to its end, and the rtl check read the RTL
+  in 0.95 GiB. A passing verdict within that memory has not been shown yet,
+  since R39 fails on the hold miss above.
 - Release 1.1's area recovery (goal: at most 110,000 cells after synthesis,
   against release 1.0's 127,328) has no lever yet that passes the bench and
   saves 2,000 cells (R38, [runs/r38_area_levers.rst](runs/r38_area_levers.rst)).
@@ -229,9 +226,10 @@ check):
   113 cycles that the bench holds as the specified pass period. The phased
   luma and chroma loaders keep 113 but save about 750 cells. The
   specification, its review and the RTL are unchanged for release 1.1 so far.
-- The global route takes 65.7 min on a machine of this kind, 36.1 min of it in
-  `flow/post_global_route.tcl`, whose slew and SRAM-input hold repairs have not
-  been split by time (R37).
+- The global route takes 57.4 min (R39) to 65.7 min (R37) on a machine of this
+  kind, 36.1 min of it in `flow/post_global_route.tcl` in R37, whose slew and
+  SRAM-input hold repairs have not been split by time. No run-time cut was
+  made.
 
 - The cause of the router's stops on pins without an access point (DRT-1231,
   R19) on nets that the ECO did not touch was not found. R27 narrowed it down:
@@ -243,10 +241,11 @@ check):
   costs a partial sweep each. In R33 and R35 the ECO's routing stopped three
   times, each time on the SE pin of a scan flop on a scan-enable net
   (the same three pins in the same order), which cost 26.8 and 27.4 min, and
-  39.1 min in R37 on a slower machine of the same kind.
-- Thin margins: slew 316.7 ps against 320 ps at SS, setup +6.5 ps at SS and
-  hold +7.0 ps at FF (R35). Hold at FF is the class that R33 missed by
-  0.105 ps.
+  39.1 min in R37 on a slower machine of the same kind. In R39 it stopped once,
+  on `scan_enable_0_994`, which cost 14.2 min.
+- Thin margins: hold +1.6 ps at TT and +4.9 ps at SS, and port registers
+  52.8 ps from the mean against 58.8 ps (R39). Hold at FF is the class that R33
+  missed by 0.105 ps and R39 by 2.9 ps.
 - CI took 20 min 45 s in a rehearsal of commit 09b507d on a fresh clone with
   an empty HOME and the machine otherwise idle, against the 20-minute aim
   (30 to 39 min before). Its critical path is the flow to global placement
@@ -321,7 +320,7 @@ pytest. The test command is `make ci`, which `.ci/run` calls.
 | `make place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow to each stage; each stage runs again only when the content of its inputs changes. `route` runs the router in one session, step by step, on clips of 14 global-route cells, and `eco` repairs timing, slew and clock leaves on the routed database before `finish` makes the GDS |
 | `make views` | hand-off views in `build/views`: GDS, netlist, SPEF, LEF, a min and a max Liberty model per corner and mode and the written SDC per mode |
 | `make views-check`, `make test-views-check` | read the views back as a chip team would, and the same on broken copies |
-| `make signoff` | everything from a clean checkout to GDS and views with every SBY proof beside the flow, then `signoff run` at `-j 6` (all checks, both modes, every corner, with `--record`), then the project's own checks on the final database one at a time; `build/signoff_steps.txt` has each step's status and `build/flow/stage_times.txt` each flow call's time and peak memory. It needs 15 cores and 48 GB without swap: its sign-off at `-j 6` peaked at 28.3 GiB used and no swap on R37's final database, and each own check holds under 4 GB. It takes 4 h (R35, with the machine to itself) to about 5 h 40 min (R37: 4 h 27 min to the GDS with other work beside it, then 58 min of sign-off) |
+| `make signoff` | everything from a clean checkout to GDS and views with every SBY proof beside the flow, then `signoff run` at `-j 6` (all checks, both modes, every corner, with `--record`), then the project's own checks on the final database one at a time; `build/signoff_steps.txt` has each step's status and `build/flow/stage_times.txt` each flow call's time and peak memory. It needs 15 cores and 48 GB, and no swap: in R39 the machine peaked at 39.2 GiB during detailed routing and 29.4 GiB during the sign-off, with no swap on the machine. It takes 4 h (R35, with the machine to itself) to 5 h 25 min (R39: 3 h 42 min to the GDS, 18 min of views, 62 min of sign-off, 23 min of own checks) |
 | `make release` | `signoff run --release` on the GDS that `make signoff` made, judged against the `runs/signoff.csv` that it wrote |
 | `make grt-screens` | the clock-leaf screen at TT and the drop estimate on the global route, by hand |
 | `make formal` | every SBY proof, four at a time |
