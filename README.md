@@ -7,7 +7,7 @@ with error feedback and dither, and returns it on a second stream with a
 statistics packet after each stripe. It is one flat hardened block, `dbf`, in
 ASAP7 with RVT and LVT cells only, clocked at 850 MHz, with eight SRAM macros.
 
-![Final routed layout of the release run R35, drawn from its final DEF: logic west, the eight SRAM macros east in four columns with the channels and the corridor between them](runs/route.png)
+![Final routed layout of run R39, drawn from its final DEF: logic west, the eight SRAM macros east in four columns with the channels and the corridor between them](runs/route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 [doc/interface.rst](doc/interface.rst), the integration notes
