@@ -53,9 +53,11 @@ CTS_INPUTS := flow/config.mk flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow
 GRT_INPUTS := flow/config.mk flow/route.mk flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
 ROUTE_INPUTS := flow/config.mk flow/route.mk flow/pre_detail_route.tcl flow/route.tcl flow/route_steps.tcl
 ECO_INPUTS := flow/config.mk flow/route.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_unblock.tcl flow/eco_record.tcl flow/route_steps.tcl flow/fastroute.tcl constraints/func.sdc
+PORT_HOLD_INPUTS := flow/config.mk flow/route.mk flow/cts.mk flow/port_hold.tcl flow/port_hold_route.tcl flow/eco_extract.tcl \
+    flow/eco_record.tcl flow/route_steps.tcl flow/fastroute.tcl constraints/func.sdc
 FINISH_INPUTS := flow/config.mk flow/route.mk flow/final_report.tcl
 
-.PHONY: platform synth floorplan place cts grt grt-screens route eco finish views views-check test-views-check place-image final-image check-floorplan \
+.PHONY: platform synth floorplan place cts grt grt-screens route eco port-hold finish views views-check test-views-check place-image final-image check-floorplan \
     test-check-floorplan test-check-floorplan-routed test-platform early FORCE
 
 platform: $(PLATFORM_DIR)/.done
@@ -66,6 +68,7 @@ cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
 route: $(FLOW)/routed.odb
 eco: $(FLOW)/eco.odb
+port-hold: $(FLOW)/port_hold.odb
 finish: $(RESULTS)/6_final.gds
 
 # A stamp is rewritten only when the content of its stage's inputs changes, so a stage runs again only then.
@@ -89,6 +92,8 @@ INPUTS_route = $(ROUTE_INPUTS)
 SETTINGS_route = $(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLIP_SIZE)
 INPUTS_eco = $(ECO_INPUTS)
 SETTINGS_eco = $(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLIP_SIZE) $(DONT_USE)
+INPUTS_port_hold = $(PORT_HOLD_INPUTS)
+SETTINGS_port_hold = $(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLIP_SIZE) $(DONT_USE)
 INPUTS_finish = $(FINISH_INPUTS)
 
 $(PLATFORM_DIR)/.done: $(STAMPS)/platform.sum
@@ -173,9 +178,32 @@ $(FLOW)/eco.odb: $(FLOW)/routed.odb $(STAMPS)/eco.sum
 	$(call eco_extract,5_4_eco.odb,after)
 	cp $(RESULTS)/5_4_eco.odb $@
 
+# Input-port hold at FF, judged as sign-off judges it (flow/port_hold.tcl): the fast corner
+# alone, the ECO's extraction read before the SDC. Register inputs reached from an input port
+# with less than the hold margin get a buffer beside them; their nets are routed again, with the
+# ECO's unblocking of DRT-1231 stops, extracted, and checked in the same way (record:
+# port_hold.rpt). The GDS is made from its database.
+port_hold_run = $(ORFS) CORNERS=fast DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(abspath flow/$(1).tcl) \
+    RUN_LOG_NAME_STEM=$(3) DBF_PORT_HOLD_STEP=$(2) run
+
+$(FLOW)/port_hold.odb: $(FLOW)/eco.odb $(STAMPS)/port_hold.sum
+	rm -f $(ROUTE_STOP_FILE)
+	cp $(FLOW)/eco.odb $(RESULTS)/5_4_eco.odb
+	$(call port_hold_run,port_hold,edit,5_5_port_hold_edit)
+	rm -f $(RESULTS)/5_5_port_hold.odb
+	for attempt in 1 2 3 4; do \
+	    $(call port_hold_run,port_hold_route,route,5_5_port_hold_route) NUM_CORES=$(ROUTE_CORES) \
+	        DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) && break; \
+	    $(call port_hold_run,port_hold_route,unblock,5_5_port_hold_unblock_$$attempt) || exit 1; \
+	done
+	test -f $(RESULTS)/5_5_port_hold.odb
+	$(call eco_extract,5_5_port_hold.odb,port_hold)
+	$(call port_hold_run,port_hold,check,5_5_port_hold_check)
+	cp $(RESULTS)/5_5_port_hold.odb $@
+
 # The final database's timing is judged by sign-off in both modes, so no stage report is written.
-$(RESULTS)/6_final.gds: $(FLOW)/eco.odb $(STAMPS)/finish.sum
-	cp $(FLOW)/eco.odb $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.gds: $(FLOW)/port_hold.odb $(STAMPS)/finish.sum
+	cp $(FLOW)/port_hold.odb $(RESULTS)/5_route.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(abspath flow/final_report.tcl) RUN_LOG_NAME_STEM=6_report run
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-gds
