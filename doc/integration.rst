@@ -553,7 +553,10 @@ From a clean checkout:
    to the GDS and writes the views. Detailed routing and the ECO's routing work
    on clips of 14 global-route cells (``ROUTE_CLIP_SIZE``) at 14 threads. The
    ECO splits the worst clock leaves before its repairs, so that hold is
-   repaired against the launch clocks of the split tree.
+   repaired against the launch clocks of the split tree. A port-hold stage
+   after the ECO judges the paths from the input ports at FF as the sign-off
+   does (the fast corner alone, parasitics read before the constraints) and
+   buffers any register input with less than 10 ps of hold there (run R41).
 #. ``scripts/views/run.sh`` reads the views back, and
    ``scripts/views/run.sh --self-test`` shows that it fails on bad views.
 

@@ -39,3 +39,4 @@ r38,d909e77 (units alone),unit synthesis and bench of the area levers,,,,,,,"two
 r37,d909e77 to the GDS; f646e35 for the sign-off,make signoff's flow from a clean checkout on another machine of the kind; the sign-off phase at -j 6 on its GDS,6.5,,7.0,0,0,26613,"flow 4 h 26.8 min to the GDS with other work beside it (global route 65.7 min, 36.1 of it in post_global_route.tcl; routing 78.8 min, 37.5 GiB; ECO 78.7 min, three DRT-1231 stops on the same SE pins, 39.1 min); router markers and ECO as r35; rtl check on release 1.0's RTL 27.6 GiB, on f646e35's 1.0 GiB; sign-off at -j 6 with swap off: 58 min 16 s, machine peak 28.3 GiB, no swap; SIGNOFF FAIL, 27 passed, rtl failed on 44 land_slot registers (unused encoding 3 differs from release 1.0's netlist); figures equal to r35; own checks not run after it"
 r40,55180bd (RTL at RADIUS 6 to 9),"testbench with a line-interval probe at RADIUS 6, 7, 8 and 9",,,,,,,"stored passes inside a stripe: 113 at 6, up to 114 at 7, up to 116 at 8 and 9; stripe turn 114 at every value (statistics entry between passes); luma_per_cycle 2.0000 at every value; the bench fails workload at 7 to 9 on its 113-cycle limit"
 r39,91274f7,"make signoff in one invocation, empty build folder, no swap on the machine",39.2,,-2.9,0,0,26583,"flow 3 h 42 min to the GDS; routing markers 48905 to 0 in 7 steps; ECO 189 cells, one DRT-1231 stop (14.2 min); SIGNOFF FAIL, 27 passed, slack failed on hold at FF -2.9 ps on in_data[7] to the unpacker skid register in both modes; own checks all pass; sign-off phase at -j 6 peaked 29.4 GiB, whole run 39.2 GiB, no swap; 5 h 25 min 29 s"
+r41,fbe0772,"port-hold stage on R39's ECO database, then make signoff in the same build folder",39.2,,3.9,0,0,26583,"cause of R39's miss: the ECO chose the port reference register before reading parasitics, 12.7 ps earlier at FF than sign-off's; port-hold stage 29.2 min: 7 input-port endpoints under 10 ps, 8 BUFx2, routed to 0 markers, +10.34 ps at FF after; first sign-off FAIL only on two stale pending rows, second on the same GDS SIGNOFF PASS (28 passed); hold FF +3.9 TT +16.4 SS +10.4; own checks all pass; sign-off phase peak 30,992 MiB, no swap"

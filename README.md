@@ -7,7 +7,7 @@ with error feedback and dither, and returns it on a second stream with a
 statistics packet after each stripe. It is one flat hardened block, `dbf`, in
 ASAP7 with RVT and LVT cells only, clocked at 850 MHz, with eight SRAM macros.
 
-![Final routed layout of run R39, drawn from its final DEF: logic west, the eight SRAM macros east in four columns with the channels and the corridor between them](runs/route.png)
+![Final routed layout of run R41, drawn from its final DEF: logic west, the eight SRAM macros east in four columns with the channels and the corridor between them](runs/route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 [doc/interface.rst](doc/interface.rst), the integration notes
@@ -17,49 +17,69 @@ The specification is [doc/spec.rst](doc/spec.rst), the port behaviour
 
 ## Status
 
-The block is **not signed off** at commit 91274f7, which holds the reset-entry
-repair: `in_ready` and `out_valid` now fall at the third edge after `rst_n`
-falls, one edge before the units enter reset, so no beat crosses either port
-while the logic behind it is in reset. One `make signoff` run of that commit
-(R39: the project's checkout with an empty build folder, one invocation, on a
-machine of 15 cores and 47 GiB without swap) built a new layout from synthesis
-to GDS in 3 h 42 min, wrote the hand-off views, ran every proof beside the
-flow, and then judged both modes at every corner: **SIGNOFF FAIL**, 27 checks passed and only `slack` failed, on one input port path that misses hold at FF by 2.9 ps in both modes (listed in [signoff/pending](signoff/pending)),
-and the own checks then ran one at a time after it (every one passed: scan shift, four-state, Vt mix, views read-back, floorplan check and its bad input). The whole run took 5 h 25 min 29 s, and its sign-off phase at `-j 6`
-peaked at 29.4 GiB used on the machine with no swap
-([runs/r39_make_signoff.rst](runs/r39_make_signoff.rst)).
+The block is **signed off** at commit fbe0772 (layout of run R41, with
+`signoff/pending` emptied by the commit that records R41), which holds
+the reset-entry repair of commit 91274f7: `in_ready` and `out_valid` fall at
+the third edge after `rst_n` falls, one edge before the units enter reset, so
+no beat crosses either port while the logic behind it is in reset.
+
+The layout comes from two runs in one build folder. R39, one `make signoff`
+of 91274f7 from an empty build folder on a machine of 15 cores and 47 GiB
+without swap, built it from synthesis to GDS in 3 h 42 min and failed the
+sign-off on one path only: hold at FF, -2.9 ps, from `in_data[7]` to the
+unpacker's skid register ([runs/r39_make_signoff.rst](runs/r39_make_signoff.rst)).
+The routed-database ECO had read that path 12.7 ps better than the sign-off,
+because it chose the register from which the port budgets count before it
+read its parasitics and with both corners loaded. Commit fbe0772 adds a
+port-hold stage after the ECO that judges the input-port paths at FF as the
+sign-off does; on R39's ECO database it added eight buffers and routed them to
+zero router markers. R41 is `make signoff` of fbe0772 in the same build
+folder: `make` redid only what follows the new stage (fill and GDS, views,
+every proof beside them), since every earlier stage's inputs are unchanged.
+Its sign-off passed every check of the design but gave SIGNOFF FAIL on the two
+rows that `signoff/pending` still held for R39's miss ("nothing fails under
+the pending row: remove the row"). With the rows removed, the same `signoff
+run signoff/dbf.toml --record -j 6` on the same GDS and views gave
+**SIGNOFF PASS** in both modes at every corner, 28 checks passed and frozen, antenna, rebuilt, levels, faults and the figure record not applicable. The own checks of
+the `make signoff` run passed, one at a time (scan shift, four-state, Vt mix,
+views read-back, floorplan check and its bad input). The sign-off phase
+peaked at 30.3 GiB used on the machine, with no swap
+([runs/r41_port_hold.rst](runs/r41_port_hold.rst)). No single invocation
+from an empty build folder has been run at fbe0772.
 
 Release 1.0 (commit d909e77, made from run R35 of commit 2e1cfcb) is the
 earlier signed-off layout. Its RTL lowers `in_ready` and `out_valid` one edge
 later, so one beat can still move on each stream at the edge at which the
-units enter reset. R39 is a new run from the RTL, not an ECO of release 1.0's
-layout; no ECO or metal-change script of release 1.0 is needed by it.
+units enter reset. R39 and R41 are a new run from the RTL, not an ECO of
+release 1.0's layout; no ECO or metal-change script of release 1.0 is needed
+by them.
 
-Every figure below is R39's, from its `report.json`, `eco.rpt` and own checks,
-with R35's (release 1.0) in parentheses where it helps. Bench figures are from
-R39's `bench`, `coverage` and `mutants` checks. Earlier runs are listed in
-[runs/runs.csv](runs/runs.csv) with their records.
+Every figure below is R41's, from its `report.json`, `port_hold.rpt` and own
+checks, with R35's (release 1.0) in parentheses where it helps. The layout up
+to the ECO is R39's, so its routing and ECO figures are in R39's record. Bench
+figures are from R41's `bench`, `coverage` and `mutants` checks. Earlier runs
+are listed in [runs/runs.csv](runs/runs.csv) with their records.
 
 | target | required | measured | source |
 | --- | --- | --- | --- |
-| core clock at SS 0.63 V 100 C, func | 1.176 ns, setup slack >= 0 | +39.2 ps (R35: +6.5 ps) | R39 |
-| hold at every corner, func and shift | slack >= 0 | **-2.9 ps at FF** on one input port path (in `signoff/pending`), +1.6 ps at TT, +4.9 ps at SS (R35: +7.0, +14.3 and +8.5 ps) | R39 |
-| input throughput, back-to-back stripes of 48 lines or more | `luma_per_cycle` >= 2.0 | 2.0000 | R39 `bench` (`test=workload`) |
-| longest line pass | <= 128 cycles (113 at `RADIUS` 6 in the specification) | 113 | R39 `bench` (`test=workload`) |
-| function against the model | all bench runs pass | 12 of 12; gate-level runs on the synthesized and final netlists pass | R39 `bench`, `gatesim` |
-| coverage | 90% of lines and branches | 100% and 100% | R39 `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | R39 `mutants` |
-| size | 128,000 cells (the locked limit, corrected from the statement of work's estimate of 50,000) | 127,313 cells after synthesis, 142,132 placed cells in the layout | R39 |
-| die area | at most 71,104 um2 | 71,104 um2 (259.20 x 274.32 um), core 254.88 x 270.00 um | R39 |
-| no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none); `vt_mix` passes on the final database and the GDS | R39 Vt mix |
-| routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean; 1.552 m of wire | R39 |
-| clock-pin slew at TT | <= 60 ps | worst 44.9 ps | R39 |
-| port registers from the mean arrival | <= 58.8 ps | 52.8 ps | R39 |
-| static IR drop | <= 3% per rail | 1.53% (10.7 mV) worst rail | R39 |
-| power on the workload | recorded | 63.1 mW at TT, with the macros' power from the specification | R39 |
-| scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops shift on the final netlist; four-state run passes | R39 own checks |
-| hand-off views | written from the final database and read back | the read-back check passes (min and max models per corner and mode, `shift` at FF included) | R39 own checks |
-| sign-off in both modes | SIGNOFF PASS from one `make signoff` run | **SIGNOFF FAIL**: 27 checks passed, `slack` failed on the hold miss above | R39 |
+| core clock at SS 0.63 V 100 C, func | 1.176 ns, setup slack >= 0 | +39.2 ps (R35: +6.5 ps) | R41 |
+| hold at every corner, func and shift | slack >= 0 | +3.9 ps at FF, +16.4 ps at TT, +10.4 ps at SS (R39: -2.9, +1.6 and +4.9 ps; R35: +7.0, +14.3 and +8.5 ps) | R41 |
+| input throughput, back-to-back stripes of 48 lines or more | `luma_per_cycle` >= 2.0 | 2.0000 | R41 `bench` (`test=workload`) |
+| longest line pass | <= 128 cycles (113 at `RADIUS` 6 in the specification) | 113 | R41 `bench` (`test=workload`) |
+| function against the model | all bench runs pass | 12 of 12; gate-level runs on the synthesized and final netlists pass | R41 `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 100% and 100% | R41 `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | R41 `mutants` |
+| size | 128,000 cells (the locked limit, corrected from the statement of work's estimate of 50,000) | 127,313 cells after synthesis, 142,140 placed cells in the layout | R41 |
+| die area | at most 71,104 um2 | 71,104 um2 (259.20 x 274.32 um), core 254.88 x 270.00 um | R41 |
+| no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none); `vt_mix` passes on the synthesized netlist, the final database and the GDS (LVT 5.4% of logic cells) | R41 Vt mix |
+| routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean; 1.552 m of wire | R41 |
+| clock-pin slew at TT | <= 60 ps | worst 44.9 ps | R41 |
+| port registers from the mean arrival | <= 58.8 ps | 52.8 ps | R41 |
+| static IR drop | <= 3% per rail | 1.53% (10.7 mV) worst rail | R41 |
+| power on the workload | recorded | 63.1 mW at TT, with the macros' power from the specification | R41 |
+| scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops shift on the final netlist; four-state run passes | R41 own checks |
+| hand-off views | written from the final database and read back | the read-back check passes 7 of 7 (min and max models per corner and mode, within 0.0 ps of the block at every port, `shift` at FF included) | R41 own checks |
+| sign-off in both modes | SIGNOFF PASS from one `make signoff` run | **SIGNOFF PASS**, 28 checks passed, on the second sign-off run of R41 on the same GDS (the first failed only on two stale rows of `signoff/pending`) | R41 |
 
 ## RTL freeze
 
@@ -203,21 +223,42 @@ Closed:
   carry the release bars too; `make release` runs them after it on the same
   GDS (see Release 1.0).
 
-Open ([signoff/pending](signoff/pending) lists the hold miss at FF):
+- Hold from the input ports at FF (R39's miss, -2.9 ps on `in_data[7]`): the
+  port-hold stage (`make port-hold`, `flow/port_hold.tcl`) loads the fast
+  corner alone and reads the ECO's extraction before the constraints, so that
+  the register from which the port budgets count is the one that the
+  sign-off chooses. It buffers every register input that an input port
+  reaches with less than 10 ps of hold, routes the changed nets, extracts and
+  checks again, and its check fails on a miss (seen failing on R39's ECO
+  database, -2.876865 ps). In R41 it found 7 such inputs, added 8 buffers,
+  routed them to 0 markers in 29.2 min and read +10.34 ps as the worst
+  input-port hold at FF; the sign-off's worst hold at FF is +3.9 ps
+  ([runs/r41_port_hold.rst](runs/r41_port_hold.rst)).
+- The sign-off phase within memory and without swap: at `-j 6` with the own
+  checks after it, R41's sign-off peaked at 30,992 MiB used on the machine
+  (the `routing` check at 16,849 MiB, the sign-off's own process 15,264,
+  `timing` 9,860), with no swap on the machine, and its second run on the same
+  GDS, with the own checks beside it, at 30,734 MiB. R39's peaked at
+  30,142 MiB.
 
-- Hold at FF on `in_data[7]` (R39, [runs/r39_make_signoff.rst](runs/r39_make_signoff.rst)):
-  -2.9 ps in `func` and `shift`, one of 81,892 endpoints. The unpacker's skid
-  register sits on a gated clock branch 44.6 ps after the mean arrival from
-  which the input delay counts, and the routed-database ECO read +3.8 ps as
-  its worst hold at FF and did not repair it. A scripted ECO round that adds
-  hold delay on that input is the next step; why the ECO's estimate of this
-  port path differs from the sign-off's by 6.7 ps was not found.
-- The reset-entry repair is therefore not yet in a signed-off layout.
-  Release 1.0's layout is signed off with the older reset entry.
-- The sign-off phase within memory: in R39 it peaked at 29.4 GiB used with no
-  swap at `-j 6`, every check ran to its end, and the rtl check read the RTL
-  in 0.95 GiB. A passing verdict within that memory has not been shown yet,
-  since R39 fails on the hold miss above.
+Open ([signoff/pending](signoff/pending) is empty):
+
+- The routed-database ECO still chooses the port budgets' reference register
+  before it reads its parasitics and with both corners loaded
+  (`flow/eco.tcl` is unchanged, since changing it reruns the ECO), so its own
+  hold figures for port paths, and `eco.rpt`'s, are about 12.7 ps optimistic
+  at FF on this layout. The port-hold stage judges the input ports only;
+  hold on the output ports' paths is judged by the sign-off alone (in R41 at FF the output ports' worst hold is
+  +65.0 ps, `scan_out[3]` in `shift`, and the input ports' +10.3 ps).
+- `flow/port_hold_route.tcl` repeats the routing steps of `flow/eco_route.tcl`
+  and the unblocking of `flow/eco_unblock.tcl`, and `flow/port_hold.tcl` the
+  ECO's clearing of changed nets. One shared file would change the ECO's
+  inputs and so rerun it (60 min in R39); it is left for the next run from the
+  routed database.
+- R41 is not one invocation from an empty build folder: its stages up to the
+  ECO are R39's, made from the same inputs in the same build folder. A clean
+  `make signoff` of fbe0772 has not been run.
+
 - Release 1.1's area recovery (goal: at most 110,000 cells after synthesis,
   against release 1.0's 127,328) has no lever yet that passes the bench and
   saves 2,000 cells (R38, [runs/r38_area_levers.rst](runs/r38_area_levers.rst)).
@@ -243,9 +284,11 @@ Open ([signoff/pending](signoff/pending) lists the hold miss at FF):
   (the same three pins in the same order), which cost 26.8 and 27.4 min, and
   39.1 min in R37 on a slower machine of the same kind. In R39 it stopped once,
   on `scan_enable_0_994`, which cost 14.2 min.
-- Thin margins: hold +1.6 ps at TT and +4.9 ps at SS, and port registers
-  52.8 ps from the mean against 58.8 ps (R39). Hold at FF is the class that R33
-  missed by 0.105 ps and R39 by 2.9 ps.
+- Thin margins: hold +3.9 ps at FF (the scan input of
+  `u_quarter_loader.row[15].skipped`), and port registers 52.8 ps from the
+  mean against 58.8 ps (R41). Hold at FF is the class that R33 missed by 0.105 ps
+  and R39 by 2.9 ps. The ECO's repair margin is 10 ps, and its reading of the
+  FF hold on internal paths (+3.9 ps after R39's ECO) matched the sign-off's.
 - CI took 20 min 45 s in a rehearsal of commit 09b507d on a fresh clone with
   an empty HOME and the machine otherwise idle, against the 20-minute aim
   (30 to 39 min before). Its critical path is the flow to global placement
@@ -317,10 +360,10 @@ pytest. The test command is `make ci`, which `.ci/run` calls.
 | --- | --- |
 | `make ci` | model tests, vector check, bench with coverage and mutants through `signoff`, the short SBY proofs, own checks and their bad inputs, the flow through global placement with the chains stitched, the floorplan and scan check and its bad inputs, and `signoff run --early`, both on the database of global placement |
 | `make cases` | regenerates `tests/cases/` from the model for the top's `RADIUS` |
-| `make place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow to each stage; each stage runs again only when the content of its inputs changes. `route` runs the router in one session, step by step, on clips of 14 global-route cells, and `eco` repairs timing, slew and clock leaves on the routed database before `finish` makes the GDS |
+| `make place`, `cts`, `grt`, `route`, `eco`, `port-hold`, `finish` | the flow to each stage; each stage runs again only when the content of its inputs changes. `route` runs the router in one session, step by step, on clips of 14 global-route cells, `eco` repairs timing, slew and clock leaves on the routed database, and `port-hold` judges hold from the input ports at FF as the sign-off does and buffers what is short of 10 ps (R41), before `finish` makes the GDS |
 | `make views` | hand-off views in `build/views`: GDS, netlist, SPEF, LEF, a min and a max Liberty model per corner and mode and the written SDC per mode |
 | `make views-check`, `make test-views-check` | read the views back as a chip team would, and the same on broken copies |
-| `make signoff` | everything from a clean checkout to GDS and views with every SBY proof beside the flow, then `signoff run` at `-j 6` (all checks, both modes, every corner, with `--record`), then the project's own checks on the final database one at a time; `build/signoff_steps.txt` has each step's status and `build/flow/stage_times.txt` each flow call's time and peak memory. It needs 15 cores and 48 GB, and no swap: in R39 the machine peaked at 39.2 GiB during detailed routing and 29.4 GiB during the sign-off, with no swap on the machine. It takes 4 h (R35, with the machine to itself) to 5 h 25 min (R39: 3 h 42 min to the GDS, 18 min of views, 62 min of sign-off, 23 min of own checks) |
+| `make signoff` | everything from a clean checkout to GDS and views with every SBY proof beside the flow, then `signoff run` at `-j 6` (all checks, both modes, every corner, with `--record`), then the project's own checks on the final database one at a time; `build/signoff_steps.txt` has each step's status and `build/flow/stage_times.txt` each flow call's time and peak memory. It needs 15 cores and 48 GB, and no swap: in R39 the machine peaked at 39.2 GiB during detailed routing and 29.4 GiB during the sign-off, and in R41 at 30.3 GiB during the sign-off, with no swap on the machine. The port-hold stage added 29.2 min in R41. It takes 4 h (R35, with the machine to itself) to 5 h 25 min (R39: 3 h 42 min to the GDS, 18 min of views, 62 min of sign-off, 23 min of own checks) |
 | `make release` | `signoff run --release` on the GDS that `make signoff` made, judged against the `runs/signoff.csv` that it wrote |
 | `make grt-screens` | the clock-leaf screen at TT and the drop estimate on the global route, by hand |
 | `make formal` | every SBY proof, four at a time |
