@@ -7,27 +7,31 @@ to place them, to connect their supply and clock, and to sign off the paths
 around them. The port behaviour is in the DBF interface notes and the function
 in the DBF debanding filter specification.
 
-Every figure names its run. The layout and the views are those of run R35, in
-which one ``make signoff`` from a clean checkout of commit 2e1cfcb built the
-block from synthesis through placement, clock tree, global route, detailed
-routing, the routed-database ECO and fill to the GDS, wrote the views with
-``make views`` and then signed off the GDS with the project's own checks beside
-it. Detailed routing and the ECO's routing both worked on clips of 14
-global-route cells, and nothing was continued by hand. The run is recorded in
-"R35: make signoff from a clean checkout, the release run".
+Every figure names its run. The layout and the views are those of run R41,
+made with the flow of commit fbe0772. Its stages from synthesis to the
+routed-database ECO come from one ``make signoff`` of the same inputs from an
+empty build folder (run R39). In the same folder, ``make port-hold`` then ran
+the port-hold stage, and ``make signoff`` made fill, the GDS and the views and
+signed off the GDS with the project's own checks beside it. Later commits
+change no RTL, constraint or flow step. Detailed routing and the ECO's routing
+worked on clips of 14 global-route cells, and no routing was continued by hand.
+The run is recorded in "R41: port-hold stage on R39's layout, and its
+sign-off".
 
-R35's verdict is SIGNOFF PASS in both modes at every corner, with 28 checks
+R41's verdict is SIGNOFF PASS in both modes at every corner, with 28 checks
 passed and the checks for frozen files, antenna, rebuilt views, levels, faults
 and the figure record not applicable. Every own check passed as well. Figures
 are tagged as follows:
 
-* "R35" figures come from the sign-off's own report.
-* "R35 read-back" figures were measured on R35's views by the read-back scripts
+* "R41" figures come from the sign-off's own report, or from the
+  per-endpoint timing tables that the sign-off wrote for each mode and corner
+  into its report folder.
+* "R41 read-back" figures were measured on R41's views by the read-back scripts
   (``scripts/views/run.sh``), which ``make signoff`` runs beside the sign-off.
-* "R35 own checks" figures come from the scan shift, four-state and floorplan
-  checks on R35's final netlist and database, and "Vt mix (R35)" from the Vt
+* "R41 own checks" figures come from the scan shift, four-state and floorplan
+  checks on R41's final netlist and database, and "Vt mix (R41)" from the Vt
   mix of the same database.
-* "R35 views" figures were read from the written view files.
+* "R41 views" figures were read from the written view files.
 
 Per-Vt leakage is still that of run R16, the whole sign-off of R15's layout,
 because no later run has split the leakage by Vt.
@@ -78,13 +82,13 @@ Outline and pins
      - run
    * - outline (die)
      - 259.20 x 274.32 um, origin at the lower left
-     - R35
+     - R41
    * - core
      - 254.88 x 270.00 um, 2.16 um inside each edge
-     - R35
+     - R41
    * - LEF class
      - ``BLOCK``, both copies placed ``R0``
-     - R35 views
+     - R41 views
 
 Every signal pin is a 0.192 um deep, 0.024 um wide shape on the edge, on the
 kit's M4 or M5 track (0.012 um plus a multiple of 0.048 um from the block's
@@ -116,11 +120,11 @@ origin).
 We place each copy with its origin on a multiple of 0.048 um in both axes, so
 that its pins sit on the chip's M4 and M5 tracks. OpenROAD's detailed router
 finds a planar access point on every pin of both copies placed this way
-(R35 read-back, 433 points, none missing).
+(R41 read-back, 433 points, none missing).
 
 The abstract obstructs M1 to M9 and the Vt layers over (0, 0) to
-(257.04, 274.067) um. The strips outside it (2.16 um on the east, 0.253 um on
-the north) hold no metal in the GDS (R35 read-back). Nothing of the chip may be
+(257.04, 273.641) um. The strips outside it (2.16 um on the east, 0.679 um on
+the north) hold no metal in the GDS (R41 read-back). Nothing of the chip may be
 routed over the block.
 
 Power
@@ -138,10 +142,10 @@ from y = 2.151 to 272.169 um:
      - run
    * - VSS
      - 3.36 + 21.6 k
-     - R35 views
+     - R41 views
    * - VDD
      - 6.56 + 21.6 k
-     - R35 views
+     - R41 views
 
 Inside the block the rails are on M1 and M2 and the straps on M5, M6, M7, M8
 (east-west, 1.6 um at 21.6 um) and M9. The chip's grid meets the block only on
@@ -173,21 +177,21 @@ between the supplies and those pins:
      - run
    * - static drop, ideal supplies on the M9 pins
      - 1.53% (10.7 mV)
-     - 1.17% (8.18 mV)
-     - R35
+     - 1.17% (8.17 mV)
+     - R41
    * - place of the worst drop
      - quarter chroma macro
      - quarter chroma macro
-     - R35
+     - R41
    * - left to the chip's grid
      - 1.47%
      - 1.83%
-     - R35
+     - R41
 
 The worst drop on both rails is at the macro of
 ``u_line_store.u_bank_controller.u_quarter_chroma``, near the block's north-east
-corner. Power on the workload is 63.04 mW at TT, of which 31.87 mW is the
-macros' power from the specification's figure (R35). Both drop and power rest
+corner. Power on the workload is 63.12 mW at TT, of which 31.79 mW is the
+macros' power from the specification's figure (R41). Both drop and power rest
 on that macro figure and are estimates.
 
 Clock
@@ -204,31 +208,35 @@ mode ``shift`` at 10 ns (100 MHz). The two never run together.
      - SS
      - TT
      - FF
-   * - mean arrival at the registers (R35)
-     - 594.0
-     - 425.8
-     - 329.7
-   * - earliest and latest register, with derates (R35 read-back)
-     - 423.7, 744.5
+   * - mean arrival at the registers (R41)
+     - 580.5
+     - 416.5
+     - 323.0
+   * - earliest and latest register, with derates (R41 read-back)
+     - 408.8, 669.8
      - not measured
-     - 247.2, 435.3
-   * - earliest and latest register, without derates (R35 read-back)
-     - 446.0, 709.1
+     - 236.5, 402.2
+   * - earliest and latest register, without derates (R41 read-back)
+     - 430.3, 637.9
      - not measured
-     - 260.3, 414.6
-   * - port registers from the mean, worst (R35, limit 58.8)
-     - 40.6
-     - 26.8
-     - 19.6
+     - 249.0, 383.1
+   * - port registers from the mean, worst, ``func`` (R41, limit 58.8)
+     - 49.5
+     - 33.8
+     - 25.5
+   * - port registers from the mean, worst, ``shift`` (R41, limit 500)
+     - 52.8
+     - 36.0
+     - 27.1
 
 The models carry the insertion delay with derates, the earliest register as
 ``min_clock_tree_path`` and the latest as ``max_clock_tree_path`` on ``clk``
-(R35 read-back). The chip balances the flops that talk to the block to the
+(R41 read-back). The chip balances the flops that talk to the block to the
 block's mean arrival, since the port budgets count from it. The ``shift``
-model carries the same insertion delay as the slow ``func`` model (R35
-read-back). The ``clk`` pin load is 12.35 fF in the slow models and 12.58 fF in
-the fast ones (R35 views). The worst slew at a register clock pin is 44.7 ps at
-TT, against a limit of 60 ps (R35).
+models carry the same insertion delay as the ``func`` models of their corner
+(R41 read-back). The ``clk`` pin load is 12.40 fF in the slow models and
+12.63 fF in the fast ones (R41 views). The worst slew at a register clock pin
+is 44.9 ps at TT, against a limit of 60 ps (R41).
 
 Port budgets
 ------------
@@ -272,9 +280,56 @@ uncertainty is 35 ps and hold uncertainty 8 ps. In mode ``shift`` every stream
 and scan port has 4000 ps. ``rst_n`` is bounded to 1 ns from the pin and has
 no hold check. ``out_type[0]`` is tied low, since the types in use are 0 and 2.
 
-Within these budgets R35 leaves 294.98 ps at ``in_ready`` for setup at SS and
-45.58 ps at ``out_data[26]`` for hold at FF. In ``func`` every ``scan_out`` is
-held low by its gate and has no path.
+Within these budgets the block leaves the following slack at its worst port of
+each group (R41, ``func``; ``scan_out`` in ``shift``, since in ``func`` every
+``scan_out`` is held low by its gate and has no path):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - ``in_data``
+     - 300.4 (``in_data[8]``)
+     - 10.3 (``in_data[11]``)
+   * - ``in_type``
+     - 331.2 (``in_type[1]``)
+     - 20.2 (``in_type[1]``)
+   * - input flags
+     - 301.0 (``in_line_end``)
+     - 21.0 (``in_stripe_start``)
+   * - ``in_valid``
+     - 242.9
+     - 28.6
+   * - ``out_ready``
+     - 196.6
+     - 46.6
+   * - ``scan_in``
+     - 371.2 (``scan_in[4]``)
+     - 11.5 (``scan_in[7]``)
+   * - ``in_ready``
+     - 339.3
+     - 80.2
+   * - ``out_data``
+     - 312.8 (``out_data[36]``)
+     - 66.2 (``out_data[13]``)
+   * - ``out_type``
+     - 386.7 (``out_type[1]``)
+     - 83.0 (``out_type[1]``)
+   * - output flags
+     - 298.1 (``out_line_end``)
+     - 85.6 (``out_stripe_end``)
+   * - ``out_valid``
+     - 346.1
+     - 104.3
+   * - ``scan_out`` (``shift``)
+     - 5655.6 (``scan_out[7]``)
+     - 65.0 (``scan_out[3]``)
+
+The input-port hold figures include the buffers that the port-hold stage puts
+ahead of register inputs with less than 10 ps of hold at FF.
 
 Timing models
 -------------
@@ -341,16 +396,14 @@ block's derates, so the chip's own cell derates must not reach the copies
 (``set_timing_derate -cell_delay -late 1.0 [get_lib_cells */dbf]``, and the
 same for ``-early``), or the block is derated twice.
 
-The models agree with the block as signed off to 0.0 ps at every port in every
-session, and so does their insertion delay (R35 read-back). The read-back
-fails a model that is more than 5 ps optimistic or 10 ps pessimistic at any
-port. The ``shift`` model at FF came after release 1.0. Written from R37's
-layout, a rebuild of release 1.0 with the same router markers and ECO, it
-agreed with the block to 0.0 ps at every port too (R37 read-back of that
-session alone). We therefore ask no margin of the chip for the copies. The figures at
-the ports, counted from the clock edge at ``clk`` with 10 fF on each output,
-are those of the block (R35 read-back, worst port of each group, in ``func``
-except ``scan_out``, which has arcs in ``shift`` only):
+The models agree with the block as signed off to 0.0 ps at every port in each
+of the four sessions, ``shift`` at FF included, and so does their insertion
+delay (R41 read-back). The read-back fails a model that is more than 5 ps
+optimistic or 10 ps pessimistic at any port. We therefore ask no margin of the
+chip for the copies. The figures at the ports, counted from the clock edge at
+``clk`` with 10 fF on each output, are those of the block (R41 read-back, worst
+port of each group, in ``func`` except ``scan_out``, which has arcs in
+``shift`` only):
 
 .. list-table::
    :header-rows: 1
@@ -361,44 +414,60 @@ except ``scan_out``, which has arcs in ``shift`` only):
      - FF
      - run
    * - ``in_data`` setup, hold
-     - -233.6, 478.3
-     - -158.0, 284.1
-     - R35 read-back
+     - -241.9, 493.7
+     - -145.5, 279.9
+     - R41 read-back
+   * - ``in_type`` setup, hold
+     - -260.7, 418.4
+     - -178.9, 266.6
+     - R41 read-back
+   * - input flags setup, hold
+     - -229.9, 418.7
+     - -163.7, 265.7
+     - R41 read-back
    * - ``in_valid`` setup, hold
-     - -11.6, 442.4
-     - -37.1, 268.7
-     - R35 read-back
+     - -182.1, 449.0
+     - -135.7, 260.7
+     - R41 read-back
    * - ``out_ready`` setup, hold
-     - -93.1, 466.7
-     - -84.5, 274.4
-     - R35 read-back
+     - -124.8, 412.7
+     - -96.9, 239.5
+     - R41 read-back
    * - ``scan_in`` setup, hold
-     - -296.5, 461.3
-     - -195.4, 277.8
-     - R35 read-back
+     - -301.5, 459.4
+     - -193.8, 275.4
+     - R41 read-back
    * - ``in_ready`` clock to output, late and early
-     - 860.0, 747.9
-     - 459.1, 401.8
-     - R35 read-back
+     - 800.4, 684.7
+     - 436.0, 380.8
+     - R41 read-back
    * - ``out_valid`` clock to output, late and early
-     - 846.7, 733.6
-     - 460.2, 402.9
-     - R35 read-back
+     - 853.7, 736.1
+     - 461.8, 404.9
+     - R41 read-back
    * - ``out_data`` clock to output, late and early
-     - 829.6, 642.7
-     - 441.5, 352.4
-     - R35 read-back
+     - 887.3, 661.8
+     - 469.5, 366.8
+     - R41 read-back
+   * - ``out_type`` clock to output, late and early
+     - 813.1, 704.6
+     - 436.5, 383.6
+     - R41 read-back
+   * - output flags clock to output, late and early
+     - 901.6, 708.6
+     - 473.1, 386.2
+     - R41 read-back
    * - ``scan_out`` clock to output, late and early (``shift``)
-     - 888.2, 688.6
-     - no model
-     - R35 read-back
+     - 898.5, 662.8
+     - 500.9, 365.7
+     - R41 read-back
 
-The ``shift`` model's figures at every other port equal the slow ``func``
-model's (R35 read-back). The derates account for up to 41.3 ps (``func``
-SS), 22.4 ps (``func`` FF) and 42.3 ps (``shift`` SS) of these figures, the
-difference from the block timed without them. No port path of the block starts
-or ends on a macro, so these figures do not rest on the macros' typical-only
-timing.
+The ``shift`` models' figures at every other port equal the ``func`` models'
+of the same corner (R41 read-back). The derates account for up to 42.9 ps
+(``func`` and ``shift`` at SS), 22.5 ps (``func`` at FF) and 23.9 ps
+(``shift`` at FF) of these figures, the difference from the block timed
+without them. No port path of the block starts or ends on a macro, so these
+figures do not rest on the macros' typical-only timing.
 
 The models still leave out:
 
@@ -414,24 +483,25 @@ The models still leave out:
 
 Further points for a chip run:
 
-* Each output pin of the models has a capacitance (up to 9.57 fF at
-  ``out_data[1]``, 6.22 fF at ``out_valid``) that OpenSTA adds to the outside
-  load (R35 views).
+* Each output pin of the models has a capacitance (up to 8.30 fF at
+  ``in_ready``, 0.81 fF at ``out_data[22]``, 0.22 fF at ``out_valid``) that
+  OpenSTA adds to the outside load (R41 views).
 * VDD and VSS appear as input pins, not as supply pins.
 * The six libraries have names of their own, so one run can read all of them
   without the warning of two libraries of one name (STA-1140).
 * The func models have no arc at ``scan_out``. With ``scan_en`` held at 0,
   OpenSTA carries the constant through the AND gates ahead of the
   ``scan_out`` buffers (see Scan) to the ports, and the func libraries
-  carry no arc at those pins (R35 views).
-* The shift model has arcs at every port but ``rst_n`` and the tied
-  ``out_type[0]`` (R35 views). Its session holds
+  carry no arc at those pins (R41 views).
+* The shift models have arcs at every port but ``rst_n`` and the tied
+  ``out_type[0]`` (R41 views). Each session holds
   the SE pins of the scan flops and the ``scan_out`` gates at 1 and leaves the
   SE pins of the clock gates free, so that the clock passes every clock gate as
-  it does in shift. The model's arcs at ``scan_en`` (532.1 ps setup, 165.1 ps
-  hold, R35 views) come from those free SE pins, so the chip holds
-  ``scan_en`` in ``shift`` or budgets it.
-* The shift model's figures at ``in_data``, ``in_type`` and the input flags
+  it does in shift. The models' arcs at ``scan_en`` (setup 524.5 ps and hold
+  193.3 ps at SS, 310.8 ps and 134.3 ps at FF, the worse of rise and fall, R41
+  views) come from those free SE pins, so the chip holds ``scan_en`` in
+  ``shift`` or budgets it.
+* The shift models' figures at ``in_data``, ``in_type`` and the input flags
   come from the scan flops' D check without a condition and are the func
   figures, which shift does not need.
 
@@ -464,20 +534,20 @@ length returns its input inverted.
    * - 0, 1, 2
      - 5,001
      - inverted
-     - R35 own checks
+     - R41 own checks
    * - 3 to 7
      - 5,000
      - not inverted
-     - R35 own checks
+     - R41 own checks
 
 The scan shift simulation traced 40,003 scan flops, none of them off a chain,
-and passed all eight chains on R35's final netlist (R35 own checks).
+and passed all eight chains on R41's final netlist (R41 own checks).
 
 Outside shift each ``scan_out`` should stay low. The flow inserts an AND with
 ``scan_en`` ahead of each ``scan_out`` port buffer at scan stitching, from
 commit 624e793 on, and the final netlist holds all eight gates
-(``scan_out_gate_0`` to ``scan_out_gate_7``, R35 views). In the four-state
-run on that netlist every ``scan_out`` is known and low from reset on (R35 own
+(``scan_out_gate_0`` to ``scan_out_gate_7``, R41 views). In the four-state
+run on that netlist every ``scan_out`` is known and low from reset on (R41 own
 checks).
 
 Vt mix and leakage
@@ -492,38 +562,38 @@ Vt mix and leakage
      - leakage at TT
      - run
    * - RVT
-     - 135,456 (94.5%)
+     - 134,483 (94.6%)
      - 24.4 uW
-     - count Vt mix (R35), leakage R16
+     - count Vt mix (R41), leakage R16
    * - LVT
-     - 7,876 (5.5%)
+     - 7,657 (5.4%)
      - 10.3 uW
-     - count Vt mix (R35), leakage R16
+     - count Vt mix (R41), leakage R16
    * - SLVT
      - 0
      - none
-     - Vt mix (R35)
+     - Vt mix (R41)
    * - SRAM macros (7 of 256x128, 1 of 256x64)
      - 8
      - 1,031 uW, typical model only (estimate)
-     - count Vt mix (R35), leakage R16
+     - count Vt mix (R41), leakage R16
    * - block
      -
      - 1.066 mW
-     - R35 power
+     - R41 power
 
-The counts are of the 143,332 logic cells of R35's final database, with its
-9,536 tap, 85,656 fill and 129,747 decap cells counted apart, and R35's GDS
-holds the same counts. The block's leakage of 1.066 mW is R35's and includes
+The counts are of the 142,140 logic cells of R41's final database, with its
+9,536 tap, 85,101 fill and 130,033 decap cells counted apart, and R41's GDS
+holds the same counts. The block's leakage of 1.066 mW is R41's and includes
 the tap, fill and decap cells. Its split by Vt and the macros' share were
 reported for R15's layout (R16) only. No later run splits the leakage, so the
-per-Vt and macro figures above are R15's and not R35's.
+per-Vt and macro figures above are R15's and not R41's.
 
 Layers
 ------
 
 The block routes signals on M2 to M7. Its grid uses M1 and M2 for rails, M5 to
-M9 for straps, and M9 for its supply pins. R35 found no signal wire above M7.
+M9 for straps, and M9 for its supply pins. R41 found no signal wire above M7.
 The block still leaves no layer to the chip over its outline, because its own
 M8 and M9 straps run across it and the abstract obstructs every metal. Chip
 wires go around the copies, and the chip's supply meets them on M9 as above.
@@ -537,9 +607,9 @@ layout, so the chip merges the SRAM layouts into those cells before its own
 DRC and LVS. The layer numbers are those of the kit's KLayout technology (for
 example M4 at 40/0, its pins at 40/251 and its labels at 40/2).
 
-R35's layout has 1.566 m of signal wire and no router violation. Its DRC and
+R41's layout has 1.552 m of signal wire and no router violation. Its DRC and
 LVS were clean and took the macros as their LEF pins. The DRC deck ran on 146
-of the die's 728 windows, and its 101,825 markers in 15 rules that stock blocks
+of the die's 728 windows, and its 103,444 markers in 16 rules that stock blocks
 also break were not judged.
 
 Rebuilding the views
@@ -556,30 +626,27 @@ From a clean checkout:
    repaired against the launch clocks of the split tree. A port-hold stage
    after the ECO judges the paths from the input ports at FF as the sign-off
    does (the fast corner alone, parasitics read before the constraints) and
-   buffers any register input with less than 10 ps of hold there (run R41).
+   buffers any register input with less than 10 ps of hold there.
 #. ``scripts/views/run.sh`` reads the views back, and
    ``scripts/views/run.sh --self-test`` shows that it fails on bad views.
 
 ``make signoff`` runs ``make views`` and then the sign-off with the own checks
-beside it, and R35's GDS and views were made this way in one invocation of 3 h
-59 min 44 s. In R35 detailed routing took 49.7 min at a peak of 36.6 GiB, and
-the ECO 58.8 min at 36.8 GiB, without swap. The ECO split 3 of the 11 clock
-leaves over 60 ps at SS.
+beside it. Its time and memory are given in "DBF video debanding filter",
+Building and testing.
 
-The ECO's routing stopped three times in its first sweep with DRT-1231, on the
-SE pins of three scan flops whose scan-enable nets the ECO had not changed.
-``make eco`` clears such a net and routes again, and its fourth attempt ended
-with no router markers. The cause of the stops has not been found.
+The ECO's routing can stop in its first sweep with DRT-1231 on pins of nets
+that the ECO did not change, and the port-hold stage routes in the same way.
+Each stage then clears such a net and routes again, up to four attempts. The
+cause of the stops has not been found.
 
 Open points
 -----------
 
-* The release bars (``signoff run --release``) were judged after R35 on the
-  same GDS (R36) and gave SIGNOFF PASS, 29 checks passed, with every figure of
-  R35's record matched.
-* The margins are thin. Hold is +6.977 ps at FF in both modes, +8.5 ps at SS
-  and +14.3 ps at TT. Setup at SS is +6.489 ps, and the worst slew at SS is
-  316.7 ps against the limit of 320 ps (R35). The hold and slew figures rest on
+* The release bars (``signoff run --release``) have not been judged on R41's
+  layout.
+* The margins are thin. Hold is +3.9 ps at FF in both modes, +10.4 ps at SS and
+  +16.4 ps at TT. Setup at SS is +39.2 ps, and the worst slew at SS is
+  315.6 ps against the limit of 320 ps (R41). The hold and slew figures rest on
   the sign-off's own extraction, with the macros' typical-only timing derated
   by 10%.
 * The models' clock-to-output arcs equal the block's figures at 10 fF outside

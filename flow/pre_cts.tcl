@@ -20,8 +20,8 @@ if {[llength $::dbf_sram_clock_pins] != 8} {
 }
 
 # CLOCK WIRES
-# The tree is routed on M5 and M6, so it is estimated with their resistance, not the platform's
-# mean of 51 ohm/um.
+# The global route puts the tree on M4 to M7. Its wires are estimated with the resistance of M5
+# and M6, the middle two of those layers, not with the platform's mean of 51 ohm/um.
 set_wire_rc -clock -layers {M5 M6}
 
 # CLOCK GATE SPLIT

@@ -134,8 +134,8 @@ Figures from its ``report.json``, against R39 and R35 (release 1.0):
      - 44.9
      - 44.9
      - 44.7
-   * - port registers from the mean (ps, limit 58.8)
-     - 52.8
+   * - port registers from the mean at SS (ps; limits 58.8 in ``func``, 500 in ``shift``)
+     - 52.8 in ``shift``, 49.5 in ``func``
      - 52.8
      - 40.6
    * - static IR drop, worst rail

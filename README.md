@@ -21,7 +21,8 @@ The block is **signed off** at commit fbe0772 (layout of run R41, with
 `signoff/pending` emptied by the commit that records R41), which holds
 the reset-entry repair of commit 91274f7: `in_ready` and `out_valid` fall at
 the third edge after `rst_n` falls, one edge before the units enter reset, so
-no beat crosses either port while the logic behind it is in reset.
+no beat crosses either port while the logic behind it is in reset. Later
+commits change documents, run records, diagnostic scripts and comments only.
 
 The layout comes from two runs in one build folder. R39, one `make signoff`
 of 91274f7 from an empty build folder on a machine of 15 cores and 47 GiB
@@ -74,7 +75,7 @@ are listed in [runs/runs.csv](runs/runs.csv) with their records.
 | no SLVT, RVT share | 0 SLVT, RVT >= 30% | 0 SLVT (the platform has none); `vt_mix` passes on the synthesized netlist, the final database and the GDS (LVT 5.4% of logic cells) | R41 Vt mix |
 | routing, DRC, LVS | clean | 0 router violations, 0 DRC violations, LVS clean; 1.552 m of wire | R41 |
 | clock-pin slew at TT | <= 60 ps | worst 44.9 ps | R41 |
-| port registers from the mean arrival | <= 58.8 ps | 52.8 ps | R41 |
+| port registers from the mean arrival | <= 58.8 ps in `func`, <= 500 ps in `shift` (the sign-off's limits) | 49.5 ps in `func` at SS; 52.8 ps in `shift` at SS | R41 |
 | static IR drop | <= 3% per rail | 1.53% (10.7 mV) worst rail | R41 |
 | power on the workload | recorded | 63.1 mW at TT, with the macros' power from the specification | R41 |
 | scan chains | every chain shifts; `scan_out` known after reset | 8 of 8 chains of 5,000 or 5,001 flops shift on the final netlist; four-state run passes | R41 own checks |
@@ -317,7 +318,7 @@ Open ([signoff/pending](signoff/pending) is empty):
 
 Release 1.0 is the commit that records run R35: `make signoff` from a clean
 checkout of commit 2e1cfcb gave SIGNOFF PASS with every own check passing,
-and the figures of this README and of doc/integration.rst are that run's. The
+and the figures of that commit's README and integration notes are that run's. The
 commit changes no source, constraint or flow file from 2e1cfcb. It adds the
 run's record, `runs/signoff.csv` as the run wrote it, the layout picture
 redrawn from the run's final DEF, these notes, and an empty
